@@ -1,0 +1,239 @@
+=======================
+TPF integration notes
+=======================
+
+TPF is delivered as one hard macro, ``tpf_top``, about 1,215 x 240 um, which sits
+on the logic die between the TDC die's bond field on its north side and the output
+formatter and sensor sequencer on its south side. It contains its eight lanes, so
+the chip sees only the top's ports. The block uses every metal layer up to M9
+(signals up to M7, power on M8 and M9), and no chip wire may cross it. The ports
+and registers are specified in the TPF interface specification.
+
+
+Instantiation
+=============
+
+The macro has no parameters. Each lane's link ports connect to that lane's TDC
+output, and the lane number is fixed by position (lane 0 at the west end, columns 0
+to 19).
+
+.. code-block:: verilog
+
+   tpf_top u_tpf (
+       .lane0_rx_clk   (tdc0_clk),
+       .lane0_rx_data  (tdc0_data),
+       .lane0_rx_valid (tdc0_valid),
+       .lane0_rx_rst_n (tdc0_rst_n),
+       // lanes 1 to 7 alike
+       .core_clk       (pll_clk),
+       .core_rst_n     (core_rst_n),
+       .res_data       (depth_data),
+       .res_valid      (depth_valid),
+       .res_ready      (depth_ready),
+       .band_start     (seq_band_start),
+       .band_index     (seq_band_index),
+       .band_ready     (seq_band_ready),
+       .ring_clk       (reg_clk),
+       .ring_rst_n     (reg_rst_n),
+       .ring_in_data   (reg_chain_data[0]),
+       .ring_in_frame  (reg_chain_frame[0]),
+       .ring_out_data  (reg_chain_data[1]),
+       .ring_out_frame (reg_chain_frame[1]),
+       .scan_clk       (test_clk),
+       .scan_mode      (test_mode),
+       .scan_en        (test_shift),
+       .scan_in        (test_chain_in[35:0]),
+       .scan_out       (test_chain_out[35:0])
+   );
+
+.. csv-table::
+   :header: "Edge", "Ports"
+
+   "north", "``lane<N>_rx_*``, in eight groups, each centered above lane N"
+   "south, west end", "``core_clk``, ``core_rst_n`` at the southwest corner"
+   "south, center", "``res_*`` and, beside them, ``band_*``"
+   "west", "``ring_*`` and ``scan_*``"
+
+Every input must be driven by a cell no weaker than ``BUFx2_ASAP7_75t_R``, and
+every output must see at most 10 fF, as the block's constraints assume.
+
+
+Clocks
+======
+
+.. csv-table::
+   :header: "Clock", "Source", "Frequency", "Requirement"
+   :widths: 18, 22, 12, 48
+
+   "``core_clk``", "chip PLL", "1.47 GHz", "enters at the southwest corner pin. Setup uncertainty 20 ps and hold 8 ps are budgeted inside the block."
+   "``lane<N>_rx_clk``", "TDC die, forwarded with lane N's data", "800 MHz", "center-aligned with the data (see the TPF interface specification). May stop, and is asynchronous to every other clock."
+   "``ring_clk``", "chip controller", "100 MHz", "asynchronous to ``core_clk``"
+   "``scan_clk``", "tester", "100 MHz", "used in scan only"
+
+``scan_mode`` selects ``scan_clk`` on every clock root through plain multiplexers,
+so it may change only while ``core_clk``, every ``rx_clk``, ``ring_clk`` and
+``scan_clk`` are quiet.
+
+
+Port budgets
+============
+
+The budgets below are the block's own, in ``func`` unless stated. The link budget
+is measured against the ``lane<N>_rx_clk`` pin, because that clock travels with the
+data. Every other budget counts from a clock that arrives at the block's port
+registers with this block's mean insertion delay, not from the clock pin. The
+block's insertion from the ``core_clk`` pin is close to a full period, so a budget
+counted from the pin would be off by almost a cycle.
+
+.. csv-table::
+   :header: "Ports", "Clock", "Input delay", "Output delay", "Measured against"
+   :widths: 26, 18, 18, 14, 24
+
+   "``lane<N>_rx_data``, ``lane<N>_rx_valid``", "``lane<N>_rx_clk``, both edges", "0.220 ns min, 0.405 ns max", "", "the ``rx_clk`` pin"
+   "``res_*``", "``core_clk``", "0.300 ns", "0.300 ns", "mean insertion at the port registers"
+   "``band_*``", "``core_clk``", "0.340 ns", "0.340 ns", "mean insertion at the port registers"
+   "``ring_*``", "``ring_clk``", "4.5 ns", "4.5 ns", "mean insertion at the port registers"
+   "``scan_*`` (``shift``)", "``scan_clk``", "4.5 ns", "4.5 ns", "mean insertion at the port registers"
+
+The output formatter and the sensor sequencer must therefore clock their registers
+on the ``res_`` and ``band_`` paths with a ``core_clk`` that arrives within this
+block's insertion range at the same corner. The range is a requirement on their
+clock tree. It is measured on the routed top, and until then the planned figure is
+the limit of 650 ps at SS. The block keeps its port registers close to the mean,
+so the range there is narrow.
+
+.. csv-table::
+   :header: "Corner", "Minimum (ps)", "Mean (ps)", "Maximum (ps)"
+
+   "SS, 0.63 V, 100 C", "pending routed top", "pending routed top", "pending routed top"
+   "FF, 0.77 V", "pending routed top", "pending routed top", "pending routed top"
+
+The timing views of the block rest on the abstract SRAM models, so every timing
+figure that passes through an SRAM is an estimate.
+
+
+Supply
+======
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.70 V typical (0.63 V at SS and
+0.77 V at FF). It must be fed at bumps on its M9 mesh at a pitch of 50 um per rail
+in both directions, with the ``VDD`` and ``VSS`` bumps interleaved. That gives about
+24 x 5 = 120 bumps per rail over the block, and the block's IR-drop analysis feeds
+the grid at exactly these points. The block keeps its static drop within 3% of the
+supply from the bumps to every cell (1.0% inside each lane, 2.0% in the top), and the
+drop in the package and bumps is the chip's.
+
+The 57 SRAMs draw an estimated 114 mW. The logic power is measured on the sustained
+workload and is pending.
+
+
+Register ring
+=============
+
+The ring joins the chip's register chain at ``ring_in`` and leaves it at
+``ring_out``, 10 ring cycles later. The top is node 8 and the lanes are nodes 0 to
+7. A frame is four bytes. For example, a read of ``TOP_ID`` is sent as 0x88, 0x00,
+0x00, 0x00 and returns on ``ring_out`` as 0x88, 0x00, 0x54, 0x50. A write of 200
+(0x00C8) to ``CAL_DATA[3]`` is 0x08, 0x13, 0x00, 0xC8.
+
+Before the first band, the chip controller loads the block as follows:
+
+1. Read ``TOP_ID`` and each ``LANE_ID`` to check the chain.
+2. For each calibration word A from 0 to 1199, write ``CAL_DATA[0]`` to
+   ``CAL_DATA[15]`` and then ``CAL_ADDR`` = A. That is 17 frames of 8 ring cycles
+   per word, and 1,200 x 136 = 163,200 cycles or 1.63 ms for a frame's worth of
+   offsets.
+3. Write ``WINDOW`` in every lane and ``SCALE`` in the top.
+4. Wait until the echo of the last write has left ``ring_out`` and 3 ring cycles
+   more, by which time every write has taken effect.
+
+W is usually set to the laser pulse width, as in "A dToF Ranging Sensor with Accurate
+Photon Detector Measurements for LiDAR Applications", Section 3. For a 1 ns pulse,
+W = 16 steps of 62.5 ps. ``SCALE`` converts steps to range units. One step is
+62.5 ps of round trip, or 9.37 mm of range, so ``SCALE`` = 9.37 x 256 = 2399
+(0x095F) gives the range in millimeters. A peak of 1014 steps with an offset of 200
+then reads as 814 x 2399 / 256 = 7,628 mm, and the largest range, 614,000 mm, fits
+the 24-bit field.
+
+Calibration words may be rewritten at any time, during a band too, and each write
+costs the result pipeline one core cycle. After a core reset, ``WINDOW`` and
+``SCALE`` return to their defaults in the core and must be written again, while the
+calibration words stay as they were. After a ring reset, the core keeps its values,
+but a calibration word whose ``CAL_DATA`` was only partly written must be written
+again from its first offset.
+
+
+Band sequencing
+===============
+
+For each band of the frame, the sensor sequencer waits for ``band_ready``, then
+sets ``band_start`` for one ``core_clk`` cycle with ``band_index`` (0 to 29). The
+exposures of all lanes open a few cycles later, in the same cycle. The TDC die then sends the band's
+photons on each link and ends each lane's exposure with a marker word. Photons sent
+before ``band_start`` reaches the lanes or after the marker are dropped and counted.
+
+The band's 640 zones leave on ``res_`` in raster order once all of them have reached
+the band buffer, and at one zone per cycle this takes at least 640 core cycles (435 ns).
+``band_ready`` returns when every lane has sent its results and a band buffer half is
+free, which can be before the previous band has left, so the next exposure can
+start while the previous band streams. The block holds at most two bands, and
+``band_ready`` stays low while both halves are in use, for example while
+``res_ready`` is held low.
+
+If a lane's marker is lost, that lane never finishes and ``band_ready`` stays low.
+The controller can see this in the lane's ``STATUS`` (exposure still open) and close
+the exposure by writing 1 to that lane's ``CONTROL``.
+
+
+Reset sequencing
+================
+
+The three kinds of reset (``core_rst_n``, ``ring_rst_n`` and each
+``lane<N>_rx_rst_n``) are independent, and each may be asserted at any time. A
+short pulse is enough, because each level's synchronizer holds the reset for at
+least two cycles of its clock, but the clock must run for the reset to complete. At
+power-up all resets are asserted with the clocks running and may then be released in
+any order.
+
+After a release, the block's ports need a few cycles before they take transfers:
+
+* the TDC die should send its first word from the third rising edge of
+  ``lane<N>_rx_clk`` after the link and core resets are both high,
+* the chip controller should start its first frame 4 or more ring cycles after
+  ``ring_rst_n`` rises,
+* the sensor sequencer waits for ``band_ready`` as always.
+
+A link reset during an exposure closes that lane's exposure and flags its results
+for the band, so a TDC restart costs one band of that lane but never hangs the
+block. A core reset clears every count and every band in flight.
+
+
+Scan
+====
+
+The block has 36 scan chains, four per lane and four in the top, on
+``scan_in[35:0]`` and ``scan_out[35:0]``. Bits [4N+3:4N] belong to lane N and bits
+[35:32] to the top. In shift, ``scan_mode`` and ``scan_en`` are 1 and ``scan_clk``
+runs at up to 100 MHz. For capture, ``scan_en`` is 0 with ``scan_mode`` still 1.
+``scan_en`` is also the test enable of every clock gate. The tester holds every
+reset inactive (high) during scan. The chains are about 1,900 flops long in the
+lanes and 750 in the top (estimates), and their exact order comes with the netlist.
+
+
+Hand-off views
+==============
+
+The Makefile builds the hand-off views of both levels from a clean checkout. None is
+committed.
+
+.. csv-table::
+   :header: "View", "Levels", "Contents"
+   :widths: 18, 18, 64
+
+   "GDS", "top, with the lanes merged", "the layout"
+   "LEF", "top and lane", "abstract with pins, obstructions and the supply pins (M9 for the top, M6 for the lane)"
+   "Liberty", "top and lane", "timing models at SS and FF. Figures through SRAMs are estimates."
+   "Netlist", "top and lane", "final Verilog with the scan chains stitched"
+   "SPEF", "top and lane", "parasitics at each corner"
+   "SDC", "top and lane", "constraints for ``func`` and ``shift``"
+   "Capture table", "each lane", "setup and hold slack and data-to-clock skew of the link capture at SS and FF"

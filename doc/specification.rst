@@ -1,0 +1,628 @@
+=================
+TPF specification
+=================
+
+TPF turns the photon timestamps of a SPAD direct time-of-flight receiver into one
+range per depth zone. The sensor exposes a band of 160 columns by 4 rows at a time,
+and a frame of 160 x 120 zones is covered in 30 bands. For every pixel of the band,
+TPF keeps a sorted list of up to 32 photon times, evicting those farthest from the
+pixel's tracked peak, finds the densest window of a programmable width in that list, and refines the peak by a background-subtracted
+center of mass. The top calibrates and scales each peak into a range and streams
+the band out in raster order.
+
+The block is built on ASAP7 at 1.47 GHz (0.680 ns) as two levels. The lane
+partition ``tpf_lane`` is hardened once and placed eight times (``u_lane0`` to
+``u_lane7``), one per 20-column strip of the band. The top ``tpf_top`` holds the
+eight lanes, its own logic and nine SRAMs.
+
+.. csv-table::
+   :header: "Level", "Instances", "Cells (estimate)", "SRAMs"
+
+   "``tpf_lane``", "8", "37,000 each", "6 each"
+   "``tpf_top`` (own logic)", "1", "25,000", "9"
+   "Block", "", "321,000", "57"
+
+All sizes here are the plan, derived from estimated areas and the abstract SRAM
+views. The first synthesis replaces them (see `Measured sizes`_). The exact behaviour
+at the ports, the result arithmetic and both register maps are given in the TPF
+interface specification, and the chip-level requirements in the TPF integration
+notes.
+
+
+Data flow
+=========
+
+Each lane receives 24-bit words from the TDC die over its own DDR link. A word is
+either a photon (a 16-bit time in 62.5 ps steps and a 7-bit pixel index) or a
+marker that ends the lane's exposure. The pixel index is row x 20 + column within
+the lane's strip, so indices 0 to 79 are pixels and 80 to 127 are dropped.
+
+::
+
+   TDC die link (x8, DDR)
+        |
+   +----v---------------------------- tpf_lane (x8) -----------------------+
+   | link receiver -> async FIFO -> append queues -> pixel scheduler       |
+   |   (rx_clk)        (16 x 25)     (3 SRAMs +       |                    |
+   |                                 staging flops)   v                    |
+   |                          list SRAMs <-> sort engines (3) -> refine    |
+   |                                                          |            |
+   |                          tracker SRAM <------------------+            |
+   |                               |                                       |
+   |                           read-out (pixels 0 to 79) -> pix_*          |
+   +-------------------------------|---------------------------------------+
+                                   v
+   +------------------------------------------- tpf_top -------------------+
+   | relays -> 8-way arbiter -> calibration -> range x SCALE -> pairing    |
+   |                            (5 SRAMs)                        |         |
+   |                            band buffer, two halves (4 SRAMs) <-+      |
+   |                                  |                                    |
+   |                            raster stream -> res_*                     |
+   +-----------------------------------------------------------------------+
+
+A band runs as follows. The sensor sequencer pulses ``band_start`` while
+``band_ready`` is high. The top sends a one-cycle start to all lanes, which open
+their exposures and mark every pixel as fresh. Photon words are appended to their
+pixel's queue, and a pixel with 16 pending timestamps is sent to a free sort
+engine. The engine merges those 16 into the pixel's sorted list, and the results go
+to the pixel's tracker word. When the marker arrives, every pixel with any pending
+timestamps gets a last job. Once all jobs are done, the lane reads its 80 tracker
+words out to the top in pixel order. The top writes the calibrated results into one
+half of the band buffer and streams that half out while the next band fills the
+other.
+
+
+Lane
+====
+
+Link receiver and FIFO
+----------------------
+
+The receiver captures the 12 data bits and the valid bit on both edges of
+``rx_clk``, the high half of the word on the rising edge and the low half on the
+falling edge. These 26 capture flops sit in a small fenced region at the lane's
+``rx_`` pins. The two halves are joined and written into the link FIFO at the next
+rising edge. A word whose two valid bits differ is a framing error. It is written
+with a 25th bit set, and the core side counts and discards it, so that no counter
+lives in ``rx_clk``.
+
+The FIFO has 16 entries of 25 bits and Gray-coded pointers with two-flop
+synchronizers. The core side pops a word in every cycle in which the FIFO is not
+empty, and nothing behind it ever stalls, because the core clock (1.47 GHz) is
+faster than the link's word rate (800 M words/s). The FIFO therefore never fills
+(see `Sizes and margins`_).
+
+The link's reset handling is the part of the receiver that needs care. The write
+side is reset by ``rx_rst_n`` and by ``core_rst_n``, through a reset synchronizer
+in ``rx_clk`` with asynchronous assertion. The write side owns a flag,
+``rx_alive``, which is cleared asynchronously by that reset and set by an
+``rx_clk`` edge once the reset is released and the write pointer is cleared. The
+core side passes ``rx_alive`` through a plain two-flop synchronizer, so that no
+asynchronous path reaches live core logic, and holds its read pointer in reset
+while its own reset is active or the synchronized ``rx_alive`` is low. After any
+link reset, even one applied while ``rx_clk`` is stopped, the read side therefore
+waits until ``rx_clk`` has really cleared the write pointer, and never reads old
+words. A falling synchronized ``rx_alive`` during an open exposure is the rx reset
+event. It closes the exposure as a marker would, is counted, and flags every
+result of the lane for that band.
+
+Append-queue manager
+--------------------
+
+The queue manager takes one word per cycle from the FIFO and acts on it. Markers
+close the exposure. Photons outside an exposure, photons with a pixel index of 80
+or more, and photons to a pixel whose queue already holds 32 timestamps are
+dropped and counted. Every other photon is appended to its pixel's queue.
+
+Each pixel's queue is a circular buffer of eight SRAM words of four timestamps.
+Pixel p lives in bank p mod 3, at words (p div 3) x 8 to (p div 3) x 8 + 7. The
+partial word of each pixel (up to three timestamps) waits in a staging register
+file of 80 x 48 flops, and the SRAM is written only when the word is complete. The
+SRAMs therefore see whole-word writes only, and no read-modify-write is needed on
+a macro without a write mask. The per-pixel counts are flops and clear in one cycle
+at ``band_start``.
+
+Pixel scheduler
+---------------
+
+A pixel is dispatched to a free engine when it is not busy and has 16 or more
+pending timestamps. Once the exposure has closed, every pixel that is not busy and
+has any pending timestamps is dispatched. A job takes the pixel's oldest
+timestamps, 16 or all that are pending if fewer. A pixel is busy from its dispatch
+until the refine unit has written its tracker word, and a busy pixel is never
+dispatched again. The choice among eligible pixels is round robin. It changes no
+result, because the job boundaries of a pixel depend only on its own sequence of
+accepted timestamps.
+
+The lane keeps a register of 80 fresh flags, all set in one cycle by
+``band_start`` and by core reset. An engine takes a fresh pixel's list as empty
+and its tracker word as zero, and the pixel's first tracker write clears its flag.
+The SRAMs therefore need no clearing pass between bands, which would otherwise take
+80 cycles while the exposure is already open.
+
+Sort engines
+------------
+
+Each lane has ``ENGINES`` sort engines (planned 3, accepted 1 to 4). An engine
+runs one job at a time, in four steps:
+
+1. Load (3 cycles). The controller reads the pixel's list (up to 32 entries of 16
+   bits, 512 bits in two reads of both list SRAMs) and its tracker word, and the
+   engine holds the list in a register.
+2. Insert (16 cycles for a full job). Each pending timestamp is inserted into the
+   list at one per cycle. When the list already holds 32 entries, whichever of the
+   two ends or the new arrival lies farthest from the tracked mode is evicted.
+3. Scan (32 cycles). The engine takes one window start i per cycle, compares
+   ``t[i] + W`` against all 32 entries with the insertion comparators to count the
+   entries in the window, and keeps the densest window and the median. This is the box matched filter of "A dToF Ranging Sensor with Accurate
+   Photon Detector Measurements for LiDAR Applications", Section 3. The list is
+   written back during the scan, when the list SRAMs are otherwise free.
+4. Finish (3 cycles). The window start, its count, the sum of offsets inside the
+   window and the median are handed to the refine unit, and the engine is free.
+
+The insertion is the critical loop, because a new timestamp is compared with all
+32 entries and shifted into place in one cycle. We compare the next arrival one
+cycle ahead, against the current entries and the current arrival, and shift that
+compare vector along with the data. The loop then holds only the one-hot insert
+position and the entry multiplexers, and the 17-bit comparators sit on paths from
+register to register outside it. The comparators are 17 bits wide so that a window
+near full scale does not wrap.
+
+Refine unit
+-----------
+
+One refine unit per lane takes the released jobs in order from a queue of
+``ENGINES`` entries. It subtracts the expected background from the window, divides
+the offset sum by the remaining count to refine the peak (the center of mass of
+the same paper, Section 3), and writes the tracker word. The divide is moved out of
+the engine so that an engine is not held for it. The unit must sustain one job
+every 18 cycles on average (three engines, 54 cycles each).
+
+Tracker and read-out
+--------------------
+
+The tracker SRAM holds one word per pixel with its mode (the refined peak), median,
+list count and background count. The read-out starts when the exposure has closed,
+no pixel has pending or staged timestamps, every engine is idle and the refine
+unit is empty. It then reads the tracker for pixels 0 to 79 in order and sends one
+result per pixel on ``pix_data``. A pixel that is still fresh sends an empty
+result. ``band_done`` rises once all 80 results are taken by the top.
+
+
+Top
+===
+
+Collection and arbitration
+--------------------------
+
+Each lane's ``pix_`` stream enters a relay of registers with a skid buffer, so that
+``pix_ready`` comes straight from a register. The far lanes get extra relay stages
+along the strip as timing needs them, since the latency is free. Every result is
+tagged at entry with the band buffer half that was filling when its band started.
+An eight-way round-robin arbiter passes one result per cycle into the pipeline.
+
+Calibration and range
+---------------------
+
+Each result reads its offset from the calibration SRAMs, which hold one 16-bit
+offset for every zone of the frame, addressed by the band of the result's half,
+its lane and its pixel. A pipelined multiplier then computes the range as the peak
+less the offset, clamped at zero, times the scale factor ``SCALE``. A calibration
+write from the ring may arrive at any time. It takes the SRAM port for one cycle,
+and the result pipeline stalls for that cycle.
+
+Pairing and band buffer
+-----------------------
+
+Results are paired per lane (pixels 2k and 2k + 1) and written as one 128-bit word
+into the half that the results carry, at word lane x 40 + k. Each half is two
+SRAMs and has a state (free, filling, full, streaming) and the band index latched
+at its ``band_start``. A half is full at its 320th pair write, not when the lanes
+report done, because the last results may still be in the relays and the
+calibration pipeline then. A full half starts streaming only after the other half
+has sent its last beat, so bands leave in the order they started. The stream sends
+one zone per 64-bit beat on ``res_data``, in raster order, and the half becomes free
+after its last beat.
+
+Band control
+------------
+
+``band_ready`` is high when every lane's ``band_done`` is high, a half is free, and
+no ``band_start`` was taken in the cycle before. A taken ``band_start`` makes the
+lowest-numbered free half the filling half and reaches every lane in the same cycle
+through registers. ``band_ready`` stays low until the lanes have lowered and raised
+``band_done`` again. Note that the next band can start while the previous one is
+still in the top's pipeline or streaming, which is what the two halves are for.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes at 100 MHz. Frames enter at the top's
+``ring_in`` pins, pass the top's node, lanes 0 to 7 in order and an output
+register, and leave at ``ring_out``. Every node delays the ring by one cycle and
+acts on frames addressed to it. Writes to core registers reach the core through a
+request and acknowledge handshake that carries held data, and the ring reads core
+values from shadow registers that a free-running handshake keeps refreshed. The
+top's ring node also stages the 16 offsets of a calibration word and commits them
+with one write of its address.
+
+
+Memories
+========
+
+Every SRAM sits behind a wrapper module. The kit's behavioural models OR each write
+into the old word, and ``fakeram7_128x64`` ships no model, so the project has plain
+overwrite models of all four macros. Every macro has one port, so its users are
+arbitrated as the TPF interface specification states. Sizes are those of the kit's
+LEF views. Powers are the specification's estimates.
+
+.. csv-table::
+   :header: "Use", "Level", "Macro", "Wrapper", "Count", "Size (um)", "Organization", "Power (mW)"
+   :widths: 12, 6, 14, 14, 6, 10, 28, 8
+
+   "Append queue", "lane", "``fakeram_256x64``", "``tpf_sram_256x64``", "3", "16.72 x 42.0", "bank = pixel mod 3, word = (pixel div 3) x 8 + w, four timestamps per word, oldest in bits [15:0]", "1.5"
+   "Sorted lists", "lane", "``fakeram_256x128``", "``tpf_sram_256x128``", "2", "16.72 x 84.0", "pixel p at words 2p and 2p + 1 of both, 512 bits per pixel", "2.5"
+   "Tracker", "lane", "``fakeram7_128x64``", "``tpf_sram_128x64``", "1", "16.72 x 21.6", "one word per pixel with mode, median, count and background", "1.0"
+   "Offset calibration", "top", "``fakeram7_256x256``", "``tpf_sram_256x256``", "5", "33.25 x 84.0", "calibration word A in SRAM A div 256 at address A mod 256, 16 offsets per word", "4.0"
+   "Band buffer", "top", "``fakeram_256x128``", "``tpf_sram_256x128``", "4", "16.72 x 84.0", "two halves of two SRAMs, word = lane x 40 + pixel div 2, words 256 to 319 in the second SRAM", "2.5"
+
+The SRAM timing, area and power in this document come from the abstract views and
+are estimates. The same holds for every figure of the clock tree and of static IR
+drop that includes an SRAM.
+
+
+Clocks and modes
+================
+
+.. csv-table::
+   :header: "Clock", "Top port", "Lane pin", "Period", "Source", "Sinks"
+
+   "``core_clk``", "``core_clk``, southwest corner", "``core_clk``", "0.680 ns", "chip PLL", "engines, queues, top pipeline, all SRAMs"
+   "``lane<N>_rx_clk``", "``lane<N>_rx_clk``, north, above lane N", "``rx_clk``", "1.25 ns", "TDC die, forwarded with the data", "capture flops, FIFO write side"
+   "``ring_clk``", "``ring_clk``, west", "``ring_clk``", "10 ns", "chip controller", "ring nodes"
+   "``scan_clk``", "``scan_clk``, west", "``scan_clk``", "10 ns", "tester", "every flop in shift mode"
+
+Every ``rx_clk`` is asynchronous to ``core_clk``, to ``ring_clk`` and to the
+other lanes' ``rx_clk``. ``ring_clk`` is asynchronous to ``core_clk``. The
+``core_clk`` setup uncertainty is 20 ps and the hold uncertainty 8 ps.
+
+.. csv-table::
+   :header: "Mode", "``scan_mode``", "``scan_en``", "Clocks", "Timed"
+
+   "``func``", "0", "0", "``core_clk``, every ``rx_clk``, ``ring_clk``", "setup at SS, hold at SS and FF"
+   "``shift``", "1", "1", "``scan_clk`` on every flop", "setup at SS, hold at SS and FF"
+
+``core_clk`` is multiplexed with ``scan_clk`` once, at the top's root in the
+southwest corner, so each lane's ``core_clk`` pin carries ``scan_clk`` in
+``shift`` and the lanes have no multiplexer on the path that bounds insertion
+delay. Each lane multiplexes its own ``rx_clk`` and ``ring_clk`` roots with its
+``scan_clk`` pin, and the top multiplexes its ``ring_clk`` root. Capture cycles
+(``scan_mode`` 1, ``scan_en`` 0) also run on ``scan_clk`` and are not a timed mode.
+The multiplexer select changes only while both clocks are quiet, under tester
+control, so a plain multiplexer is used.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset input, asserted asynchronously and
+released through a two-flop synchronizer (``tpf_reset_sync``) at each level. The
+top passes ``core_rst_n`` and ``ring_rst_n`` to the lanes without synchronizing
+them, and each lane synchronizes its own. Functional flops have synchronous resets,
+because the ASAP7 scan flops have no reset pin. No port accepts a transfer while
+the logic behind it is in reset. The table gives what a reset of one domain alone
+does. The port values during and after each reset are listed in the TPF interface
+specification.
+
+.. csv-table::
+   :header: "Reset alone", "Clears", "Keeps"
+   :widths: 14, 50, 36
+
+   "``core_rst_n``", "every ``core_clk`` register in the top and the lanes: queues, engines, exposure (closed), fresh flags (all set), busy flags, band buffer halves (free), counters, and the core copies of ``WINDOW`` and ``SCALE`` (to their defaults). Both sides of every link FIFO, through the write side's reset.", "the ring domain, ring-side registers and staged calibration data, SRAM contents"
+   "``ring_rst_n``", "ring registers, staged ``CAL_DATA``, shadow registers and the ring pipeline. A frame in flight is lost, and ``ring_out_frame`` is 0 during the reset.", "the core domain, including the core copies of ``WINDOW`` and ``SCALE``"
+   "``lane<N>_rx_rst_n``", "lane N's FIFO write side and ``rx_alive``, and with them the FIFO contents (both pointers). If the exposure is open it is closed as by a marker, ``RX_RESETS`` counts 1 and every result of the lane for this band carries the ``rx_reset`` flag.", "timestamps already in the queues, which are processed normally, and every other domain and lane"
+
+Words lost in the FIFO by an rx reset are not counted as dropped. A ring reset
+never changes a core register, and a core reset never applies an old ring write
+again, although the handshakes between the two domains cross both resets.
+
+
+Clock-domain crossings
+======================
+
+.. csv-table::
+   :header: "From", "To", "Signals", "Scheme"
+   :widths: 12, 12, 30, 46
+
+   "``rx_clk``", "``core_clk``", "link words", "16-entry FIFO, Gray write pointer through a two-flop synchronizer. The core reads an entry only after the synchronized pointer shows it written, so the entry is stable."
+   "``core_clk``", "``rx_clk``", "FIFO read pointer", "Gray code through a two-flop synchronizer"
+   "``rx_clk``", "``core_clk``", "``rx_alive``", "two-flop synchronizer, assertion and release alike"
+   "``core_clk`` and asynchronous", "``rx_clk``", "``rx_rst_n`` and ``core_rst_n``", "AND of both, into a reset synchronizer in ``rx_clk``"
+   "``ring_clk``", "``core_clk``", "register writes (address and value)", "toggle request with held data, two-flop synchronizer, toggle acknowledge back"
+   "``core_clk``", "``ring_clk``", "status, counters and core copies", "free-running snapshot handshake into ring-side shadow registers, held data"
+   "asynchronous", "each domain", "``core_rst_n``, ``ring_rst_n``, ``rx_rst_n``", "``tpf_reset_sync`` per domain and level"
+   "static", "all", "``scan_mode``, ``lane_id``", "constant in each mode"
+
+Every synchronizer is an instance of ``tpf_sync2`` or ``tpf_reset_sync``.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a rectangle of about 1,215 x 240 um, a ratio of 5.1. The eight lanes
+stand in one row along the north edge in column order, lane 0 at the west, with
+12 um channels between them, so the row is 8 x 140 + 7 x 12 = 1,204 um wide. The
+height is a 5 um strip of top rows along the north edge for the link port buffers,
+125 um of lanes and about 100 um of top strip, which is set by the 84 um SRAMs.
+The core margins bring the die to about 240 um.
+
+All lanes are placed R0, so the ring output of each lane faces the input of the
+next. Utilization is the area of standard cells and macros over the core area, as
+the flow and the sign-off figures count it, and each lane starts at 63%.
+
+Lane
+----
+
+A lane is planned at about 140 x 125 um (see `Sizes and margins`_). The first
+synthesis with scan flops gives its real area, and the aspect ratio is then chosen
+to keep the die near 5:1, within the lane height of about 100 to 135 um that the
+SRAM stacks allow.
+
+The ``rx_`` pins are centered on the north edge with ``rx_clk`` in the middle, and
+the capture flops sit in a fenced region right at them. The two list SRAMs stand on
+the west and east edges at the south end, flush with the boundary and with their pin
+edges facing inward. The three engines are stacked as horizontal bands between
+them, so each engine reaches the pins of both. The tracker stands on the west edge
+above the first list SRAM. The three queue SRAMs stand in a row in the north middle,
+under the capture region, with an alley at each pin edge. The kit's SRAMs have
+their pins on the west edge in R0, so MY turns them to the east.
+
+.. csv-table::
+   :header: "Macro", "Place", "Orientation", "Pin edge faces"
+
+   "list SRAM 0", "west edge, south end", "MY", "east, the engines"
+   "tracker", "west edge, above list SRAM 0", "MY", "east"
+   "list SRAM 1", "east edge, south end", "R0", "west, the engines"
+   "queue SRAM 0", "north middle, west", "R0", "west alley"
+   "queue SRAM 1", "north middle, back to back with queue SRAM 0", "MY", "middle alley"
+   "queue SRAM 2", "north middle, east", "R0", "middle alley"
+
+The ``pix_``, ``band_``, ``core_``, ``scan_``, ``lane_id``, ``ring_clk`` and
+``ring_rst_n`` pins are on the south edge, the ring data input on the west edge and
+the ring data output on the east edge. Channels between SRAMs leave room for about
+five hold buffers per SRAM input.
+
+Top strip
+---------
+
+The nine SRAMs of the top stand near the center of the strip, in back-to-back
+pairs (R0 on the west, MY on the east, so the pins face outward) with a logic
+alley at each pin edge. Each band buffer half has its two SRAMs facing one alley.
+From west to east:
+
+.. csv-table::
+   :header: "Position", "Macros", "Orientation", "Alley to the pin edge holds"
+
+   "1", "calibration 0 and 1", "R0, MY", "calibration write bus (west), read multiplexer (east)"
+   "2", "calibration 2 and 3", "R0, MY", "read multiplexer, calibration pipeline"
+   "3", "calibration 4 and band buffer 0", "R0, MY", "calibration pipeline (west), pairing and half 0 writes (east)"
+   "4", "band buffer 1 and 2", "R0, MY", "half 0 (west), half 1 and stream read (east)"
+   "5", "band buffer 3", "R0", "half 1 (west)"
+
+Band buffer 0 and 1 form half 0, and 2 and 3 form half 1. The calibration pipeline,
+the band buffer control and the output formatter sit along the south edge below
+the SRAMs, beside the ``res_`` and ``band_`` pins at the south center. The relay
+stages for the far lanes sit along the strip under the lanes, and the ring and scan
+logic sits at the west end beside their pins. Every signal between a lane and the
+top is registered on both sides, within 20 um of its pin.
+
+Routing layers
+--------------
+
+Lanes route signals on M1 to M6, the top up to M7, and M8 and M9 carry only power.
+The top's signals over a lane therefore use M7 alone, and the clock trunk and
+H-tree use M6 and M7 in the top strip.
+
+
+Clock trees
+===========
+
+core_clk
+--------
+
+``core_clk`` enters at the southwest corner and must reach every flop and SRAM of
+every lane within 650 ps, with at most 120 ps of skew across the block, at SS and at
+FF. Lane 7's clock pin is about 1,250 um of wire from the corner, and no route to
+it is shorter. The top therefore runs one trunk from the corner to the middle of the
+strip and splits it there as an H-tree to the eight lanes' ``core_clk`` pins at the
+center of each lane's south edge. With the lane pins at 152 um spacing, the three
+levels of the tree branch by 304, 152 and 76 um, so every lane pin sees the same
+wire length and the same buffer sequence and the pins stay matched at both corners.
+Delay cells are not used to balance lanes, because their delay scales with the
+corner while the wire delay does not. The top's own flops and SRAMs are tapped from
+the same level of the tree, and SRAM clock pins join the register tree, not a
+separate macro tree.
+
+.. csv-table::
+   :header: "Part", "Budget at SS"
+
+   "port to every lane pin (trunk and H-tree)", "420 ps"
+   "lane pin to every sink in a lane", "200 ps"
+   "margin", "30 ps"
+   "insertion limit", "650 ps"
+   "spread between the eight lane pins", "40 ps"
+   "skew inside a lane", "50 ps"
+   "skew across the block", "120 ps"
+
+The spread and the lane skew add to 90 ps, and the remaining 30 ps covers the
+top's own sinks. The trunk and the H-tree use SLVT ``BUFx12f`` or ``BUFx16f`` on a
+double-width, double-spacing rule on M6 and M7. Clock gates are ``ICGx2`` or larger,
+or are followed by a buffer. A trial trunk and a trial lane tree are built at the
+first floorplan to confirm these figures before the RTL is frozen. The estimate
+behind the 420 ps is given in `Sizes and margins`_.
+
+rx_clk
+------
+
+Each lane's ``rx_clk`` tree is local. It must reach the capture flops within 380 ps
+of the top's port, and the data-to-clock skew across the 26 capture flops must stay
+within 40 ps at both corners. Data and clock pass through matched cells from the
+port to the capture region, and the capture is centered in the 440 ps window of the
+link. The same tree, after the capture flops, clocks the FIFO write side.
+
+ring_clk and scan_clk
+---------------------
+
+``ring_clk`` and ``scan_clk`` have no skew target. Hold on the ring hops between
+lanes and on the scan chains is met with delay cells.
+
+
+Power
+=====
+
+Each level has M1 and M2 rails and M5 and M6 straps, and a lane's supply pins are
+its M6 straps. The top adds M7 straps that land on the lanes' M6, and an M8 and M9
+mesh fed from bumps on M9 at 50 um per rail, the pitch that the TPF integration
+notes require. The SRAM supply pins are M4 stripes across the whole macro, so the
+M5 straps that cross a macro connect to it directly.
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. A lane may drop 1.0% from its M6 pins to any cell (7 mV at the
+typical 0.70 V), and the top 2.0% from the bumps to any cell or lane pin (14 mV).
+The top's analysis counts each lane at the lane's own sign-off power, drawn at the
+lane's M6 supply pins, so the lanes' current flows through the top's grid.
+
+The SRAM powers are the specification's estimates: 4 mW per 256x256, 2.5 mW per
+256x128, 1.5 mW per 256x64 and 1 mW per 128x64. A lane's SRAMs therefore draw
+3 x 1.5 + 2 x 2.5 + 1.0 = 10.5 mW, and the top's 5 x 4 + 4 x 2.5 = 30 mW, so the
+block's 57 SRAMs draw 8 x 10.5 + 30 = 114 mW. The logic power comes from the
+sustained workload of the testbench on the final netlist.
+
+
+Scan and clock gating
+=====================
+
+The block has full scan. Flops are swapped for ``SDFHx1`` and ``SDFLx1`` after the
+floorplan and stitched by location after global placement. Each lane has four
+chains and the top four more, 36 in all, on ``scan_in[35:0]`` and
+``scan_out[35:0]``. A chain stays within one clock root, and where it must cross to
+another a lockup latch is inserted. No chain ends on the first stage of a
+synchronizer. In ``shift`` every flop is clocked by ``scan_clk`` through the
+multiplexers described under `Clocks and modes`_.
+
+Clock gates (``tpf_clock_gate``, an ``ICGx2`` with its test enable on ``scan_en``)
+gate each engine's list register, each pixel's staging word and the top's wide read
+registers. The staging file holds about half of a lane's flops, and its gates
+limit its clock power to the words being written.
+
+
+Engine throughput
+=================
+
+An engine spends 3 cycles loading, 16 inserting, 32 scanning and 3 finishing, 54
+cycles for a job of 16 timestamps, against the limit of 56. At the limit, three
+engines take
+
+   3 x 16 / 56 x 1.47 GHz = 1.26 G timestamps/s
+
+per lane, and 1.31 G at the planned 54 cycles, against the link's peak of 800 M
+words/s. The headroom (1.26 / 0.80 = 1.58) covers SRAM port waits and an uneven
+spread of photons over the pixels. Two engines take 2 x 16 / 56 x 1.47 GHz =
+0.84 G, just above the peak, and one engine 0.42 G, so with ``ENGINES`` = 1 a lane
+keeps up only with about half the link's peak rate.
+
+The testbench's sustained workload drives all eight links at 800 M words/s and
+prints two figures. ``FIGURE batch_cycles`` is the longest engine occupancy of a
+16-timestamp job over all lanes, read from ``BATCH_MAX``, and must be at most 56.
+``FIGURE dropped`` is the number of photon timestamps sent inside exposures to valid
+pixels that no queue accepted, and must be 0.
+
+
+Sizes and margins
+=================
+
+The figures below are derived from the plan and the kit's LEF and Liberty views,
+without a tool run. They are estimates until the first synthesis and floorplan.
+
+Lane area
+   The six SRAMs take 2 x 1,404 + 3 x 702 + 361 = 5,277 um². The 37,000 cells at
+   about 0.155 um² each (scan flops are 0.36 um², and the staging file alone is
+   3,840 of them) take about 5,740 um². At 63%, (5,277 + 5,740) / 0.63 = 17,490 um²,
+   or about 140 x 125 um.
+
+Flops
+   A lane's staging file has 80 x 48 = 3,840 flops, because a partial word holds at
+   most three timestamps. The engines add about 3 x 700, the link FIFO 16 x 25 = 400,
+   and the counts, flags, counters and ring node about 1,200, for about 7,500 flops,
+   or about 1,900 per scan chain. The top has about 3,000, mostly in the relays
+   (8 x 2 x 49), the pairing registers (8 x 64), the calibration pipeline and the
+   staged calibration word (16 x 16).
+
+Queue and list capacity
+   A bank holds pixels p with the same p mod 3, at most 27 of them, so it uses
+   27 x 8 = 216 of its 256 words. Eight words of four timestamps give the 32
+   timestamps per pixel. The list SRAMs use 160 of 256 words, and 2 x 2 x 128 bits
+   hold 32 entries of 16 bits.
+
+Calibration and band buffer
+   A frame has 30 x 8 x 80 = 19,200 zones, and 16 offsets per word give 1,200
+   words in 5 x 256 = 1,280. A band has 640 results of 64 bits, written as 320 words
+   of 128 bits, 256 in the first SRAM of the half and 64 in the second.
+
+Arithmetic widths
+   The window end is at most 65,535 + 65,535 = 131,070, under 2\ :sup:`17`. The sum
+   of offsets inside a window is at most 32 x 65,535 = 2,097,120, under
+   2\ :sup:`21`. The range is the 24 upper bits of a 16 x 16-bit product.
+
+Link and FIFO
+   The link carries 12 bits on each of the two edges of an 800 MHz clock, one 24-bit
+   word per 1.25 ns. A written word reaches the read side after at most three core
+   cycles (2.04 ns), while at most two more words are written, so the FIFO holds
+   about four words at most and its 16 entries leave a wide margin.
+
+Link capture
+   Data is valid from 220 ps before to 220 ps after each edge, so the eye is 440 ps
+   of each 625 ps half period. Measured from the previous edge, data settles by
+   625 - 220 = 405 ps and holds until 220 ps. With up to 40 ps of data-to-clock
+   skew, 180 ps remain on each side for the flop's setup or hold time and the
+   uncertainty.
+
+core_clk insertion
+   Every lane pin is about 1,250 um of wire from the corner. The estimate for
+   repeated M6 wire at SS is about 361 ps per mm with SLVT buffers at the minimum
+   rule. The double-width rule halves the resistance at about the same capacitance
+   and lowers the delay by a factor of about sqrt(2), to about 255 ps per mm, or about 320 ps for
+   1.25 mm. That leaves about 100 ps of the 420 ps budget for the root multiplexer,
+   the split drivers and the last segment to each pin. A lane tree reaches its
+   farthest sink over about 195 um of wire, 50 to 70 ps, and the clock gate and three
+   or four buffer levels take most of its 200 ps.
+
+Top utilization
+   The top's own cells (about 3,900 um² at the same average) and SRAMs (19,583 um²) with the eight lanes
+   (140,000 um²) fill about 59% of a core of 1,204 x 230 um. The top strip alone is
+   about 19% full, which leaves room for the relays, the clock tree and the alleys.
+
+Pins
+   A lane's south edge carries 69 pins (``pix_`` 49, ``band_`` 2, ``core_`` 2,
+   ``scan_`` 11, ``lane_id`` 3, ``ring_clk`` and ``ring_rst_n``) over 140 um, and its
+   north edge 15. The top's west edge carries 95 pins (ring 20, scan 75) over
+   240 um, and its north edge 120 in eight groups of 15, one above each lane.
+
+
+Measured sizes
+==============
+
+.. csv-table::
+   :header: "Figure", "Estimate", "Measured"
+
+   "lane cells", "37,000", "pending first synthesis"
+   "lane flops", "7,500", "pending first synthesis"
+   "lane area", "140 x 125 um", "pending first synthesis"
+   "top own cells", "25,000", "pending first synthesis"
+   "top own flops", "3,000", "pending first synthesis"
+   "die", "1,215 x 240 um", "pending first synthesis"
+   "top utilization", "59%", "pending first synthesis"
+   "block cells", "321,000", "pending first synthesis"
