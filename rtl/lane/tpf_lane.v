@@ -1,7 +1,7 @@
 // Lane partition of TPF: link receiver, append queues, scheduler, sort engines with their refine unit,
 // read-out of the 80 pixel results and the lane's ring node.
 module tpf_lane #(
-    parameter ENGINES = 3
+    parameter ENGINES = 2
 ) (
     input  wire        rx_clk,
     input  wire [11:0] rx_data,
