@@ -1,0 +1,50 @@
+# Tools behind the flow: gatesyn synthesizes, laypnr runs the stock ORFS flow and writes DEF
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 6
+SYNTHESIS_EXE ?= gatesyn
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+BUILD_ROOT := $(abspath build)
+
+# Folders of a level, $(1) is the level's name
+level_work = $(BUILD_ROOT)/$(1)
+level_results = $(BUILD_ROOT)/$(1)/results/asap7/$(1)/base
+level_objects = $(BUILD_ROOT)/$(1)/objects/asap7/$(1)/base
+level_logs = $(BUILD_ROOT)/$(1)/logs/asap7/$(1)/base
+level_synth = $(BUILD_ROOT)/$(1)/synth
+
+# The stock flow on one level; the netlist and SDC of synthesis count as made
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call level_work,$(1)) \
+	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+	-o $(call level_results,$(1))/1_2_yosys.v -o $(call level_results,$(1))/1_2_yosys.sdc
+
+# Synthesis of a level from the flow's variables, then its first database
+define synthesize
+	$(call orfs,$(1)) vars
+	mkdir -p $(call level_synth,$(1)) $(call level_results,$(1))
+	bash -c 'set -o pipefail; . $(call level_objects,$(1))/vars.sh && \
+		$(SYNTHESIS_EXE) tools/synth.tcl $(call level_synth,$(1)) $(THREADS) 2>&1 | tee $(call level_synth,$(1))/synth.log'
+	cp $(call level_synth,$(1))/$(1).v $(call level_results,$(1))/1_2_yosys.v
+	cp $$(bash -c '. $(call level_objects,$(1))/vars.sh && echo $$SDC_FILE') $(call level_results,$(1))/1_2_yosys.sdc
+	$(call orfs,$(1)) do-1_synth
+endef
+
+# One stage of the stock flow, $(2) is its ORFS target
+define layout
+	$(call orfs,$(1)) $(2)
+endef
+
+# DEF of a stage's database, $(2) is the database's stem
+define write_def
+	cd $(call level_results,$(1)) && \
+		DB=$(2).odb DEF=$(2).def $(LAYOUT_EXE) -exit -no_init -threads $(THREADS) $(CURDIR)/flow/common/write_def.tcl \
+		> $(call level_logs,$(1))/$(2)_def.log 2>&1
+endef
+
+# Figures of a saved stage, $(2) is the database's stem; constraints are read from the project's root
+define report
+	bash -c '. $(call level_objects,$(1))/vars.sh && \
+		DB=$(call level_results,$(1))/$(2).odb SDC=$$SDC_FILE \
+		$(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/common/report.tcl' \
+		> $(call level_work,$(1))/$(2).rpt 2>&1
+endef
