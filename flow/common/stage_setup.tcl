@@ -1,0 +1,4 @@
+# Settings that a stage's database does not carry: barred cells, and the exceptions on the scan lockup latches,
+# which the floorplan's copy of the constraints predates
+set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(LOCKUP_SDC)]} { source $::env(LOCKUP_SDC) }
