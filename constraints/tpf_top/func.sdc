@@ -1,0 +1,97 @@
+# tpf_top, functional mode (times in ps, loads in fF)
+
+# core_clk
+create_clock -name core_clk -period 680 [get_ports core_clk]
+
+# lane links, each on its own forwarded clock
+foreach lane {0 1 2 3 4 5 6 7} {
+    create_clock -name lane${lane}_rx_clk -period 1250 [get_ports lane${lane}_rx_clk]
+}
+
+# ring_clk
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# The root mux passes core_clk and the lanes' muxes pass rx_clk and ring_clk.
+set_case_analysis 0 [get_ports scan_mode]
+# Scan flops take their functional input.
+set_case_analysis 0 [get_ports scan_en]
+# The tester holds scan_clk and the serial inputs low outside shift.
+set_case_analysis 0 [get_ports {scan_clk scan_in[*]}]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM models are typical-only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Links: DDR, centre-aligned, data valid 220 ps either side of each rx_clk edge at the pins
+foreach lane {0 1 2 3 4 5 6 7} {
+    set link [get_ports [list lane${lane}_rx_data[*] lane${lane}_rx_valid]]
+    set_input_delay -clock lane${lane}_rx_clk -max 405 $link
+    set_input_delay -clock lane${lane}_rx_clk -min 220 $link
+    set_input_delay -clock lane${lane}_rx_clk -clock_fall -max 405 -add_delay $link
+    set_input_delay -clock lane${lane}_rx_clk -clock_fall -min 220 -add_delay $link
+}
+
+# Result stream
+set core [at_mean_arrival core_clk]
+set_input_delay {*}$core -max 300 [get_ports res_ready]
+set_input_delay {*}$core -min 0 [get_ports res_ready]
+set_output_delay {*}$core -max 300 [get_ports {res_data[*] res_valid}]
+set_output_delay {*}$core -min 0 [get_ports {res_data[*] res_valid}]
+
+# Band control
+set_input_delay {*}$core -max 340 [get_ports {band_start band_index[*]}]
+set_input_delay {*}$core -min 0 [get_ports {band_start band_index[*]}]
+set_output_delay {*}$core -max 340 [get_ports band_ready]
+set_output_delay {*}$core -min 0 [get_ports band_ready]
+
+# Register ring, its reset included
+set ring [at_mean_arrival ring_clk]
+set_input_delay {*}$ring -max 4500 [get_ports {ring_in_data[*] ring_in_frame ring_rst_n}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_data[*] ring_in_frame ring_rst_n}]
+set_output_delay {*}$ring -max 4500 [get_ports {ring_out_data[*] ring_out_frame}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_data[*] ring_out_frame}]
+
+# Asynchronous resets
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+foreach lane {0 1 2 3 4 5 6 7} {
+    set_input_delay -clock lane${lane}_rx_clk 0 [get_ports lane${lane}_rx_rst_n]
+}
+
+# core_rst_n is asynchronous and each level releases it through its own synchronizer. It runs some 1.3 mm from
+# the southwest corner to lane 7, so it is bounded to two core periods, which keeps the levels' release within
+# a cycle or so of each other; removal needs no check.
+set_max_delay 1360 -ignore_clock_latency -from [get_ports core_rst_n]
+# Asynchronous, see above.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# Each link reset is asynchronous and synchronized inside its lane. Bound it to one rx_clk period.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports lane*_rx_rst_n]
+# Asynchronous, see above.
+set_false_path -hold -from [get_ports lane*_rx_rst_n]
+
+# Ring writes reach the core registers through a toggle handshake whose request passes a two-flop
+# synchronizer while the data is held. The held data must settle within one core period of the request.
+set_max_delay 680 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Held data, see above.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# The snapshot of core status travels back the same way and is held while the acknowledge is synchronized.
+set_max_delay 680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Held data, see above.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# scan_out follows the last flop of each chain, which nothing samples outside shift.
+set_false_path -to [get_ports {scan_out[*]}]

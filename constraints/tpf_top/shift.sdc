@@ -1,0 +1,56 @@
+# tpf_top, scan shift (times in ps, loads in fF)
+
+# scan_clk reaches every flop through the clock muxes of both levels
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+# ring_clk runs beside it, since the lanes' ring pins see it whatever the mode
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# The muxes select scan_clk for core_clk, ring_clk and every rx_clk.
+set_case_analysis 1 [get_ports scan_mode]
+# Every scan flop takes its serial input.
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds core_clk and the link clocks low while the chains shift.
+set_case_analysis 0 [get_ports {core_clk lane*_rx_clk}]
+# It holds every reset inactive.
+set_case_analysis 1 [get_ports {core_rst_n ring_rst_n lane*_rx_rst_n}]
+# It holds the functional inputs low.
+set_case_analysis 0 [get_ports {lane*_rx_data[*] lane*_rx_valid res_ready band_start band_index[*] ring_in_data[*] ring_in_frame}]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM models are typical-only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Scan chains
+set scan [at_mean_arrival scan_clk]
+set_input_delay {*}$scan -max 4500 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan -max 4500 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
+
+# The functional outputs toggle while the chains shift, and the tester ignores them until capture.
+set_false_path -to [get_ports {res_data[*] res_valid band_ready ring_out_data[*] ring_out_frame}]
+
+# In shift the ring nodes of both levels run on scan_clk, so paths that the lanes' views and the top's ring
+# mux give between ring_clk and scan_clk are not live. They are bounded to one period either way.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks scan_clk]
+# Not live in shift, see above.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks scan_clk]
+# Not live in shift, see above.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks ring_clk]
+# Not live in shift, see above.
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,97 @@
+# Top level settings for the ORFS flow
+export TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = tpf_top
+export DESIGN_NICKNAME = tpf_top
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.v $(PROJECT_ROOT)/rtl/top/*.v))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tpf_top/func.sdc
+export TPF_SDC = $(SDC_FILE)
+
+# Wrappers that stay modules, so that constraints and the scan script find their registers
+export SYNTH_KEEP_MODULES = tpf_sram_256x256 tpf_sram_256x128 tpf_clock_gate tpf_clock_mux tpf_sync2 tpf_reset_sync
+
+# Cells and corner
+# LVT is the main flavour and SLVT serves late paths and the clock trunk. RVT is read only for the clock gate
+# cell that the wrapper instantiates and for the ports' driving cell, and is barred otherwise.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+
+# Lanes, hardened once, and the SRAMs
+export LANE_VIEWS ?= $(PROJECT_ROOT)/build/tpf_lane/views
+export LANE_LEF ?= $(LANE_VIEWS)/tpf_lane.lef
+export LANE_LIB_SLOW ?= $(LANE_VIEWS)/tpf_lane_slow.lib
+export LANE_LIB_FAST ?= $(LANE_VIEWS)/tpf_lane_fast.lib
+export ADDITIONAL_LEFS = $(LANE_LEF) \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(LANE_LIB_SLOW) \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Repair corners: setup at the slow one, hold at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_LIB_FAST) \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Setup for the steps that size or place cells
+export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/stage_setup.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/lane_lines.tcl
+export PRE_RESIZE_TCL = $(FLOW_COMMON)/stage_setup.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/link_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/stage_setup.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/stage_setup.tcl
+
+# Floorplan
+# The die follows the lane: eight lanes with 12 um channels and 10.8 um of rows at each end, a strip of 108 um
+# for the top's logic and SRAMs below them and 5.4 um of rows above them for the link port buffers. Lane
+# origins keep to a 0.432 um grid, on which the lanes' M5 pin tracks and sites meet the top's.
+export REMOVE_ABC_BUFFERS = 1
+export TPF_CHANNEL = 12
+export TPF_END_ROOM = 10.8
+export TPF_STRIP = 108
+export TPF_LINK_ROWS = 5.4
+export TPF_MARGIN = 2.16
+LANE_SIZE := $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(LANE_LEF) 2>/dev/null)
+export DIE_AREA := $(shell echo $(LANE_SIZE) | awk -v c=$(TPF_CHANNEL) -v e=$(TPF_END_ROOM) -v s=$(TPF_STRIP) \
+    -v l=$(TPF_LINK_ROWS) -v m=$(TPF_MARGIN) '{ g = 0.432; p = int(($$1 + c) / g + 0.999) * g; \
+    printf "0 0 %.3f %.3f", 2 * (m + e) + 7 * p + $$1, 2 * m + s + $$2 + l }')
+export CORE_AREA := $(shell echo $(DIE_AREA) | awk -v m=$(TPF_MARGIN) '{ printf "%.3f %.3f %.3f %.3f", m, m, $$3 - m, $$4 - m }')
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Power grid
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Routing: the lanes own M1 to M6, the top's signals stop at M7, and M8 and M9 carry supply only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# The top's clock nets route on M6 and M7: the trunk and H-tree for their low resistance, the leaves below the
+# taps because they stay in the strip.
+export MIN_CLK_ROUTING_LAYER = M6
+
+# The same ranges under names that outlast the flow's clean-up between steps, for the repair after the tree
+export TPF_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export TPF_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree: the trunk and H-tree by script, the tree builder only below the taps
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl

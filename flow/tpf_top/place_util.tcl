@@ -1,0 +1,80 @@
+# Buffers placed by script: lanes by column, rows, pins and insertion
+
+global block dbu
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} { return [expr {round($value * $::dbu)}] }
+
+proc lanes_in_order {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq "tpf_lane"} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+
+# Fixed cells (taps, macros, earlier buffers) that a row's span at y touches, as {x0 x1} pairs
+proc fixed_spans {y0 y1} {
+    set spans {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+        set box [$inst getBBox]
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        lappend spans [list [$box xMin] [$box xMax]]
+    }
+    return $spans
+}
+
+# Put an instance on the row under y, at the first free site from x eastward, in the row's orientation, and
+# keep it there
+proc place_on_row {inst x y} {
+    set row ""
+    foreach candidate [$::block getRows] {
+        set box [$candidate getBBox]
+        if {[$box yMin] <= [um $y] && [um $y] < [$box yMax]} {
+            set row $candidate
+            break
+        }
+    }
+    if {$row eq ""} {
+        error "no row at y = $y"
+    }
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set width [[$inst getMaster] getWidth]
+    set xs [expr {[$box xMin] + int(([um $x] - [$box xMin]) / $site) * $site}]
+    set spans [fixed_spans [$box yMin] [$box yMax]]
+    set moved 1
+    while {$moved} {
+        set moved 0
+        foreach span $spans {
+            lassign $span x0 x1
+            if {$xs < $x1 && $xs + $width > $x0} {
+                set xs [expr {[$box xMin] + int(ceil(double($x1 - [$box xMin]) / $site)) * $site}]
+                set moved 1
+            }
+        }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $xs [$box yMin]
+    $inst setPlacementStatus FIRM
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# A buffer of the given cell that drives the given pins, placed at x, y
+proc buffer {name loads x y master} {
+    set inst [insert_buffer -buffer_cell $master -load_pins $loads -buffer_name $name -net_name $name \
+        -load_pins_on_diff_nets]
+    set inst [sta::sta_to_db_inst $inst]
+    place_on_row $inst $x $y
+    return $inst
+}
+
+proc input_of {inst} { sta::db_to_sta_pin [$inst findITerm A] }
