@@ -6,7 +6,7 @@ module tpf_clock_gate (
     output wire clk_gated
 );
 
-    ICGx2_ASAP7_75t_R u_icg (
+    ICGx2_ASAP7_75t_L u_icg (
         .CLK  (clk),
         .ENA  (enable),
         .SE   (test_enable),
