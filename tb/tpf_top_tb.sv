@@ -472,11 +472,11 @@ module tpf_top_tb;
     take_band(0, band[0]);
     ticket = cal_band(0);
     next_ticket = cal_band(1);
-    queue_all_lanes(32, 0);
+    queue_all_lanes(24, 0);
     finish_band_after(band[0], ticket);
 
     take_band(1, band[1]);
-    queue_all_lanes(24, 1);
+    queue_all_lanes(40, 1);
     finish_band_after(band[1], next_ticket);
 
     ready_policy = READY_ALWAYS;
