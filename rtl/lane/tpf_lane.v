@@ -416,18 +416,36 @@ module tpf_lane #(
         end
     end
 
-    // release to the refine unit, lowest engine first
-    wire        refine_ready;
-    reg         release_taken;
-    reg  [6:0]  refine_in_pixel;
-    reg  [15:0] refine_in_window;
-    reg  [15:0] refine_in_start;
-    reg  [5:0]  refine_in_window_count;
-    reg  [20:0] refine_in_window_sum;
-    reg  [5:0]  refine_in_count;
-    reg  [15:0] refine_in_median;
-    reg  [7:0]  release_choice_cycles;
-    reg         release_choice_whole;
+    // Release to the refine unit, oldest job first. The refine unit takes a job every cycle, and an engine that
+    // loses a cycle to an older one was dispatched at least two cycles after it, so the wait never raises the
+    // longest occupancy. Saturated counts tie, and then the lower engine goes first.
+    wire               refine_ready;
+    reg                release_taken;
+    reg  [ENGINES-1:0] release_oldest;
+    reg  [6:0]         refine_in_pixel;
+    reg  [15:0]        refine_in_window;
+    reg  [15:0]        refine_in_start;
+    reg  [5:0]         refine_in_window_count;
+    reg  [20:0]        refine_in_window_sum;
+    reg  [5:0]         refine_in_count;
+    reg  [15:0]        refine_in_median;
+    reg  [7:0]         release_choice_cycles;
+    reg                release_choice_whole;
+    integer            j;
+
+    always @(*) begin
+        for (i = 0; i < ENGINES; i = i + 1) begin
+            release_oldest[i] = release_request[i];
+            for (j = 0; j < ENGINES; j = j + 1) begin
+                if (j != i && release_request[j]) begin
+                    if (release_cycles[8*j +: 8] > release_cycles[8*i +: 8])
+                        release_oldest[i] = 1'b0;
+                    if (release_cycles[8*j +: 8] == release_cycles[8*i +: 8] && j < i)
+                        release_oldest[i] = 1'b0;
+                end
+            end
+        end
+    end
 
     always @(*) begin
         release_grant = {ENGINES{1'b0}};
@@ -442,7 +460,7 @@ module tpf_lane #(
         release_choice_cycles = 8'd0;
         release_choice_whole = 1'b0;
         for (i = 0; i < ENGINES; i = i + 1) begin
-            if (!release_taken && release_request[i]) begin
+            if (!release_taken && release_oldest[i]) begin
                 release_grant[i] = refine_ready;
                 release_taken = 1'b1;
                 refine_in_pixel = release_pixel[7*i +: 7];
