@@ -1,6 +1,6 @@
 # Tools behind the flow: gatesyn synthesizes, laypnr runs the stock ORFS flow and writes DEF
 FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 6
+THREADS ?= 8
 SYNTHESIS_EXE ?= gatesyn
 LAYOUT_EXE ?= /usr/local/bin/laypnr
 BUILD_ROOT := $(abspath build)
@@ -12,10 +12,15 @@ level_objects = $(BUILD_ROOT)/$(1)/objects/asap7/$(1)/base
 level_logs = $(BUILD_ROOT)/$(1)/logs/asap7/$(1)/base
 level_synth = $(BUILD_ROOT)/$(1)/synth
 
+# Limits that only laypnr's tree builder takes, for a level's CTS_ARGS. Skew is bounded at 30 ps, so that routing
+# leaves a partition within its 50 ps; unbounded, the builder spends skew on timing. A slew of 60 ps at SS on the
+# register clock pins keeps them under the kit's 60 ps at typical.
+TREE_LIMITS ?= -max_skew 30 -max_slew 60
+
 # The stock flow on one level; the netlist and SDC of synthesis count as made
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call level_work,$(1)) \
-	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) TREE_LIMITS="$(TREE_LIMITS)" \
 	-o $(call level_results,$(1))/1_2_yosys.v -o $(call level_results,$(1))/1_2_yosys.sdc
 
 # Synthesis of a level from the flow's variables, then its first database
@@ -41,10 +46,20 @@ define write_def
 		> $(call level_logs,$(1))/$(2)_def.log 2>&1
 endef
 
-# Figures of a saved stage, $(2) is the database's stem; constraints are read from the project's root
+# Figures of a saved stage at one corner, $(2) is the database's stem and $(3) the corner; constraints are read
+# from the project's root
 define report
 	bash -c '. $(call level_objects,$(1))/vars.sh && \
-		DB=$(call level_results,$(1))/$(2).odb SDC=$$SDC_FILE \
+		DB=$(call level_results,$(1))/$(2).odb SDC=$$SDC_FILE REPORT_CORNER=$(3) \
 		$(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/common/report.tcl' \
-		> $(call level_work,$(1))/$(2).rpt 2>&1
+		> $(call level_work,$(1))/$(2)_$(3).rpt 2>&1
+endef
+
+# Timing view of a routed level at one corner, in a session with only that corner's libraries; $(2) is the corner,
+# $(3) the constraints and $(4) the folder of the views. The slow corner's session also writes the abstract.
+define timing_view
+	bash -c '. $(call level_objects,$(1))/vars.sh && \
+		DB=$(call level_results,$(1))/6_final.odb SPEF=$(call level_results,$(1))/6_final.spef \
+		VIEW_CORNER=$(2) VIEW_SDC=$(3) VIEW_DIR=$(4) \
+		$(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/common/views.tcl' > $(4)/$(1)_$(2).log 2>&1
 endef
