@@ -3,10 +3,12 @@
 # The caller sets scan_chain_count, scan_main_clock (the clock root that fills every chain) and scan_lead_clocks
 # (roots that head the last chain, in order). Each chain is balanced in length. A chain that passes from one root to
 # another gets a lockup latch, clocked by the root it leaves, and falling-edge flops lead their root's segment so
-# that no bit is lost at the edge change. Chains run scan_in[k] to scan_out[k].
+# that no bit is lost at the edge change. Chains run scan_in[k] to scan_out[k], or from bit scan_port_offset on
+# where the caller sets it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
+if {![info exists scan_port_offset]} { set scan_port_offset 0 }
 
 proc location {name} {
     lassign [[[ord::get_db_block] findInst $name] getLocation] x y
@@ -38,7 +40,7 @@ proc flops_of {clock} {
     return [list $falling $rising]
 }
 
-proc is_first_sync_stage {name} { regexp {(^|/)stage1(\[|_|\$|$)} [file tail $name] }
+proc is_first_sync_stage {name} { regexp {(^|/)stage1(\\?\[|_|\$|$)} [file tail $name] }
 
 proc port_net {name} {
     set block [ord::get_db_block]
@@ -112,7 +114,8 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set lockups 0
 for {set k 0} {$k < $scan_chain_count} {incr k} {
-    set previous [port_net "scan_in\[$k\]"]
+    set port_bit [expr {$k + $scan_port_offset}]
+    set previous [port_net "scan_in\[$port_bit\]"]
     set previous_clock ""
     set previous_inst ""
     foreach item [lindex $chains $k] {
@@ -134,7 +137,7 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
     }
 
     # The scan output loses its tie cell and takes the last flop
-    set port [$block findBTerm "scan_out\[$k\]"]
+    set port [$block findBTerm "scan_out\[$port_bit\]"]
     set old [$port getNet]
     if {$old ne "NULL"} {
         $port disconnect
@@ -145,6 +148,6 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
         if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
     }
     $port connect $previous
-    puts "scan chain $k: [llength [lindex $chains $k]] flops, from [lindex $chains $k 0 1] to [lindex $chains $k end 1]"
+    puts "scan chain $port_bit: [llength [lindex $chains $k]] flops, from [lindex $chains $k 0 1] to [lindex $chains $k end 1]"
 }
 puts "scan stitch: $total flops in $scan_chain_count chains, $lockups lockup latches"

@@ -20,6 +20,10 @@ export SYNTH_KEEP_MODULES = tpf_sram_256x64 tpf_sram_256x128 tpf_sram_128x64 tpf
 # instantiates, and is barred otherwise.
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -75,3 +79,20 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/capture_buffers.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The SRAM clock pins leave core_clk while the tree is built and join its leaves afterwards, so that the builder
+# makes no separate macro tree for them. Repair after the tree runs in POST_CTS_TCL, once the port delays count
+# from the registers' mean clock arrival.
+export PRE_CTS_TCL = $(LANE_FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(LANE_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# TREE_LIMITS bounds skew and slew in the tree builder's own terms (tools/flow.mk).
+export CTS_CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_CLOCK_BUFFERS)} \
+                  -root_buf BUFx16f_ASAP7_75t_SL $(TREE_LIMITS)
+
+# Timing repair
+# Hold keeps 10 ps in hand because flat timing at the top reads hold inside a block a few ps worse than here.
+export HOLD_SLACK_MARGIN = 10
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/stage_setup.tcl
