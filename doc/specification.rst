@@ -16,17 +16,19 @@ partition ``tpf_lane`` is hardened once and placed eight times (``u_lane0`` to
 eight lanes, its own logic and nine SRAMs.
 
 .. csv-table::
-   :header: "Level", "Instances", "Cells (estimate)", "SRAMs"
+   :header: "Level", "Instances", "Cells, plan", "Cells, measured", "SRAMs"
 
-   "``tpf_lane``", "8", "37,000 each", "6 each"
-   "``tpf_top`` (own logic)", "1", "25,000", "9"
-   "Block", "", "321,000", "57"
+   "``tpf_lane``", "8", "37,000 each", "40,858 each, placed", "6 each"
+   "``tpf_top`` (own logic)", "1", "25,000", "13,390, synthesis", "9"
+   "Block", "", "321,000", "about 340,000", "57"
 
-All sizes here are the plan, derived from estimated areas and the abstract SRAM
-views. The first synthesis replaces them (see `Measured sizes`_). The exact behaviour
-at the ports, the result arithmetic and both register maps are given in the TPF
-interface specification, and the chip-level requirements in the TPF integration
-notes.
+The plan's sizes were derived from estimated areas and the abstract SRAM views.
+Once a run has measured a size, the measured figure replaces the planned one, and
+the design is never padded to reach a planned size. The lane came out at 40,858
+cells against the plan's 37,000, so its outline and the die follow the measured
+lane (see `Measured sizes`_). The exact behaviour at the ports, the result
+arithmetic and both register maps are given in the TPF interface specification,
+and the chip-level requirements in the TPF integration notes.
 
 
 Data flow
@@ -45,7 +47,7 @@ the lane's strip, so indices 0 to 79 are pixels and 80 to 127 are dropped.
    | link receiver -> async FIFO -> append queues -> pixel scheduler       |
    |   (rx_clk)        (16 x 25)     (3 SRAMs +       |                    |
    |                                 staging flops)   v                    |
-   |                          list SRAMs <-> sort engines (3) -> refine    |
+   |                          list SRAMs <-> sort engines (2) -> refine    |
    |                                                          |            |
    |                          tracker SRAM <------------------+            |
    |                               |                                       |
@@ -117,10 +119,13 @@ dropped and counted. Every other photon is appended to its pixel's queue.
 Each pixel's queue is a circular buffer of eight SRAM words of four timestamps.
 Pixel p lives in bank p mod 3, at words (p div 3) x 8 to (p div 3) x 8 + 7. The
 partial word of each pixel (up to three timestamps) waits in a staging register
-file of 80 x 48 flops, and the SRAM is written only when the word is complete. The
-SRAMs therefore see whole-word writes only, and no read-modify-write is needed on
-a macro without a write mask. The per-pixel counts are flops and clear in one cycle
-at ``band_start``.
+file of 80 x 48 flops, and the SRAM is written only when the word is complete or
+when a last job with a partial word is dispatched. The dispatch then writes the
+partial word from the staging flops, and the engine reads it from the SRAM like any
+other word, because the write wins the bank ahead of the read. The SRAMs therefore
+see whole-word writes only, and no read-modify-write is needed on a macro without a
+write mask. The per-pixel counts are flops and clear in one cycle at
+``band_start``.
 
 Pixel scheduler
 ---------------
@@ -132,7 +137,9 @@ timestamps, 16 or all that are pending if fewer. A pixel is busy from its dispat
 until the refine unit has written its tracker word, and a busy pixel is never
 dispatched again. The choice among eligible pixels is round robin. It changes no
 result, because the job boundaries of a pixel depend only on its own sequence of
-accepted timestamps.
+accepted timestamps. One stage picks an eligible pixel while an engine is free, and
+the next hands it to the lowest-numbered free engine, so dispatches are at least two
+cycles apart and the list loads of two engines never overlap.
 
 The lane keeps a register of 80 fresh flags, all set in one cycle by
 ``band_start`` and by core reset. An engine takes a fresh pixel's list as empty
@@ -143,22 +150,44 @@ The SRAMs therefore need no clearing pass between bands, which would otherwise t
 Sort engines
 ------------
 
-Each lane has ``ENGINES`` sort engines (planned 3, accepted 1 to 4). An engine
-runs one job at a time, in four steps:
+Each lane has ``ENGINES`` = 2 sort engines. The plan called for three and accepts
+one to four. Synthesis at SS with the registers kept gave the cell counts below,
+and two engines come nearest the planned 37,000 cells per lane while still taking
+more timestamps than the link can deliver (see `Engine throughput`_).
 
-1. Load (3 cycles). The controller reads the pixel's list (up to 32 entries of 16
-   bits, 512 bits in two reads of both list SRAMs) and its tracker word, and the
-   engine holds the list in a register.
-2. Insert (16 cycles for a full job). Each pending timestamp is inserted into the
-   list at one per cycle. When the list already holds 32 entries, whichever of the
-   two ends or the new arrival lies farthest from the tracked mode is evicted.
-3. Scan (32 cycles). The engine takes one window start i per cycle, compares
-   ``t[i] + W`` against all 32 entries with the insertion comparators to count the
-   entries in the window, and keeps the densest window and the median. This is the box matched filter of "A dToF Ranging Sensor with Accurate
-   Photon Detector Measurements for LiDAR Applications", Section 3. The list is
-   written back during the scan, when the list SRAMs are otherwise free.
-4. Finish (3 cycles). The window start, its count, the sum of offsets inside the
-   window and the median are handed to the refine unit, and the engine is free.
+.. csv-table::
+   :header: "``ENGINES``", "Cells per lane, synthesis", "Timestamps per lane, 54-cycle jobs"
+
+   "1", "32,158", "436 M/s"
+   "2", "40,745", "871 M/s"
+   "3", "48,510", "1,307 M/s"
+   "4", "57,573", "1,742 M/s"
+
+An engine runs one job at a time, and its controller takes it through four phases:
+
+1. Load. In the two cycles after the dispatch, the list port reads words 2p and
+   2p + 1 of both list SRAMs (up to 32 entries of 16 bits, 512 bits) and the
+   tracker port reads the pixel's tracker word. The dispatch itself reads the job's
+   first queue word, unless a queue write takes that bank in the same cycle. The
+   engine loads the list in the third cycle, taking a fresh pixel's list as empty.
+2. Insert. From the third cycle the controller feeds the job's timestamps at one
+   per cycle from a buffer of two queue words. Each arrival waits a cycle in the
+   engine's pending register while its compare vector is formed, and is inserted
+   in the next. When the list already holds 32 entries, whichever of the two ends
+   or the new arrival lies farthest from the tracked mode is evicted.
+3. Scan. From the cycle that inserts the last arrival, the engine tests one window
+   start i per cycle. It compares ``t[i] + W`` against all 32 entries with the
+   insertion comparators and keeps the first start whose window holds the most
+   entries. This is the box matched filter of "A dToF Ranging Sensor with Accurate
+   Photon Detector Measurements for LiDAR Applications", Section 3. The last entry
+   never starts a winning window, so a list of n entries takes n - 1 starts. The
+   window sum comes from a running sum of the entries, caught at the window's first
+   and past-the-last entry. The list is written back from the fourth cycle after
+   the last arrival, in two writes that take the list port's free cycles.
+4. Finish. Three cycles form the window sum (the count times the start is taken off
+   in two halves) and the median, and raise the engine's done. The window start,
+   its count, the sum of offsets inside the window and the median are then released
+   to the refine unit, and the engine is free.
 
 The insertion is the critical loop, because a new timestamp is compared with all
 32 entries and shifted into place in one cycle. We compare the next arrival one
@@ -171,12 +200,34 @@ near full scale does not wrap.
 Refine unit
 -----------
 
-One refine unit per lane takes the released jobs in order from a queue of
-``ENGINES`` entries. It subtracts the expected background from the window, divides
-the offset sum by the remaining count to refine the peak (the center of mass of
-the same paper, Section 3), and writes the tracker word. The divide is moved out of
-the engine so that an engine is not held for it. The unit must sustain one job
-every 18 cycles on average (three engines, 54 cycles each).
+One refine unit per lane turns each released job into the pixel's tracker word.
+It subtracts the expected background from the window, divides the offset sum by the
+remaining count to refine the peak (the center of mass of the same paper, Section
+3), and writes the tracker word. The divide is moved out of the engine so that an
+engine is not held for it.
+
+The unit takes a job every cycle. Each job gets a slot of an in-order store of
+2 x ``ENGINES`` + 2 slots (six in a lane of two engines) and enters a pipeline of 13
+cycles. Five stages take the entries outside the window, the background
+b = (o x W) >> 16, the background's share b x (W >> 1) of the window sum, and the
+numerator, clamped at zero.
+Seven restoring divider stages then produce three quotient bits each, 21 bits in
+all, the width of the window sum. The peak is written back into the job's slot,
+and finished slots leave in release order through an output register that waits
+for the tracker port. The store has two slots per engine, because an engine's
+shortest job takes more than ten cycles, so at most two jobs per engine are in the
+pipeline at once.
+The tracker port serves a dispatch's read ahead of the refine write, so it is free
+at least every other cycle, and the two further slots cover that wait.
+
+The unit is pipelined rather than iterative because an engine that finishes while
+the unit is busy waits for the hand-off, and the wait counts against its 56 cycles.
+Short end-of-exposure jobs reach the unit close together, and an iterative divider
+then holds up a full job behind them. When several engines are ready in the same
+cycle, the release arbiter serves the engine whose job is oldest (the highest
+occupancy count), and the lower-numbered engine on a tie. An engine that loses a
+cycle to an older job was dispatched at least two cycles after it, so the wait
+never raises the longest occupancy.
 
 Tracker and read-out
 --------------------
@@ -196,8 +247,9 @@ Collection and arbitration
 --------------------------
 
 Each lane's ``pix_`` stream enters a relay of registers with a skid buffer, so that
-``pix_ready`` comes straight from a register. The far lanes get extra relay stages
-along the strip as timing needs them, since the latency is free. Every result is
+``pix_ready`` comes straight from a register. Lanes 2 to 5 have two relay stages,
+and lanes 0, 1, 6 and 7, which are more than 300 um from the arbiter, have three,
+since the latency is free. Every result is
 tagged at entry with the band buffer half that was filling when its band started.
 An eight-way round-robin arbiter passes one result per cycle into the pipeline.
 
@@ -268,7 +320,9 @@ LEF views. Powers are the specification's estimates.
 
 The SRAM timing, area and power in this document come from the abstract views and
 are estimates. The same holds for every figure of the clock tree and of static IR
-drop that includes an SRAM.
+drop that includes an SRAM, and for every timing figure whose path passes through
+an SRAM, measured ones included. The SRAM timing models exist for the typical
+corner only, so the constraints give them twice the derate of the cells.
 
 
 Clocks and modes
@@ -338,7 +392,7 @@ Clock-domain crossings
    "``core_clk``", "``rx_clk``", "FIFO read pointer", "Gray code through a two-flop synchronizer"
    "``rx_clk``", "``core_clk``", "``rx_alive``", "two-flop synchronizer, assertion and release alike"
    "``core_clk`` and asynchronous", "``rx_clk``", "``rx_rst_n`` and ``core_rst_n``", "AND of both, into a reset synchronizer in ``rx_clk``"
-   "``ring_clk``", "``core_clk``", "register writes (address and value)", "toggle request with held data, two-flop synchronizer, toggle acknowledge back"
+   "``ring_clk``", "``core_clk``", "register writes (address and value)", "request with held data through a two-flop synchronizer, acknowledge back the same way. The lanes use a toggle request, and the top a four-phase one."
    "``core_clk``", "``ring_clk``", "status, counters and core copies", "free-running snapshot handshake into ring-side shadow registers, held data"
    "asynchronous", "each domain", "``core_rst_n``, ``ring_rst_n``, ``rx_rst_n``", "``tpf_reset_sync`` per domain and level"
    "static", "all", "``scan_mode``, ``lane_id``", "constant in each mode"
@@ -352,12 +406,18 @@ Floorplan
 Outline
 -------
 
-The die is a rectangle of about 1,215 x 240 um, a ratio of 5.1. The eight lanes
-stand in one row along the north edge in column order, lane 0 at the west, with
-12 um channels between them, so the row is 8 x 140 + 7 x 12 = 1,204 um wide. The
-height is a 5 um strip of top rows along the north edge for the link port buffers,
-125 um of lanes and about 100 um of top strip, which is set by the 84 um SRAMs.
-The core margins bring the die to about 240 um.
+The die is 1,233.5 x 252.7 um, a ratio of 4.9, and follows from the lane's
+outline. The eight lanes stand in one row along the north edge in column order,
+lane 0 at the west. Lane origins sit on a 0.432 um grid, on which the lanes' M5 pin
+tracks and placement sites line up with the top's, so the lane pitch is the lane
+width plus a 12 um channel rounded up to that grid, 152.496 um, and the channels
+are about 12.4 um wide. The row has 10.8 um of top rows at each end. From south to
+north, the core holds a 108 um strip of top logic and SRAMs, which is set by the
+84 um SRAMs, the 135 um lanes, and 5.4 um of rows along the north edge for the link
+port buffers. A core margin of 2.16 um on every side gives the die:
+
+* width 2 x (2.16 + 10.8) + 7 x 152.496 + 140.13 = 1,233.5 um
+* height 2 x 2.16 + 108 + 135 + 5.4 = 252.7 um
 
 All lanes are placed R0, so the ring output of each lane faces the input of the
 next. Utilization is the area of standard cells and macros over the core area, as
@@ -366,19 +426,22 @@ the flow and the sign-off figures count it, and each lane starts at 63%.
 Lane
 ----
 
-A lane is planned at about 140 x 125 um (see `Sizes and margins`_). The first
-synthesis with scan flops gives its real area, and the aspect ratio is then chosen
-to keep the die near 5:1, within the lane height of about 100 to 135 um that the
-SRAM stacks allow.
+A lane is 140.13 x 135 um (2,595 sites by 500 rows). The plan put it at about
+140 x 125 um, and the outline was set from the synthesized lane instead (see
+`Sizes and margins`_). The height is the largest that the SRAM stacks allow (the
+range is about 100 to 135 um), which keeps the die as close to 5:1 as the lane's
+area permits.
 
 The ``rx_`` pins are centered on the north edge with ``rx_clk`` in the middle, and
 the capture flops sit in a fenced region right at them. The two list SRAMs stand on
 the west and east edges at the south end, flush with the boundary and with their pin
-edges facing inward. The three engines are stacked as horizontal bands between
-them, so each engine reaches the pins of both. The tracker stands on the west edge
+edges facing inward. The two engines are placed between them, where each reaches
+the pins of both, and no fence holds them there. The tracker stands on the west edge
 above the first list SRAM. The three queue SRAMs stand in a row in the north middle,
-under the capture region, with an alley at each pin edge. The kit's SRAMs have
-their pins on the west edge in R0, so MY turns them to the east.
+10.8 um under the north edge, below the capture region and the link FIFO. Queue
+SRAMs 0 and 1 stand back to back, and a 10 um alley separates them from queue SRAM
+2, so every pin edge opens on space of its own. The kit's SRAMs have their pins on
+the west edge in R0, so MY turns them to the east.
 
 .. csv-table::
    :header: "Macro", "Place", "Orientation", "Pin edge faces"
@@ -386,14 +449,16 @@ their pins on the west edge in R0, so MY turns them to the east.
    "list SRAM 0", "west edge, south end", "MY", "east, the engines"
    "tracker", "west edge, above list SRAM 0", "MY", "east"
    "list SRAM 1", "east edge, south end", "R0", "west, the engines"
-   "queue SRAM 0", "north middle, west", "R0", "west alley"
-   "queue SRAM 1", "north middle, back to back with queue SRAM 0", "MY", "middle alley"
-   "queue SRAM 2", "north middle, east", "R0", "middle alley"
+   "queue SRAM 0", "north middle, west", "R0", "west, beside the row"
+   "queue SRAM 1", "north middle, back to back with queue SRAM 0", "MY", "east, the 10 um alley"
+   "queue SRAM 2", "north middle, east of the alley", "MY", "east, beside the row"
 
-The ``pix_``, ``band_``, ``core_``, ``scan_``, ``lane_id``, ``ring_clk`` and
-``ring_rst_n`` pins are on the south edge, the ring data input on the west edge and
-the ring data output on the east edge. Channels between SRAMs leave room for about
-five hold buffers per SRAM input.
+The ``pix_``, ``band_``, ``core_``, ``scan_`` and ``lane_id`` pins are on the south
+edge, with ``core_clk`` in the middle. The ring input (``ring_clk``,
+``ring_rst_n``, ``ring_in_frame`` and ``ring_in_data``) is on the west edge and
+the ring output on the east edge at the same heights, near the north end, so
+neighbouring lanes join pin to pin across the channel. Channels between SRAMs leave
+room for about five hold buffers per SRAM input.
 
 Top strip
 ---------
@@ -412,9 +477,11 @@ From west to east:
    "4", "band buffer 1 and 2", "R0, MY", "half 0 (west), half 1 and stream read (east)"
    "5", "band buffer 3", "R0", "half 1 (west)"
 
-Band buffer 0 and 1 form half 0, and 2 and 3 form half 1. The calibration pipeline,
-the band buffer control and the output formatter sit along the south edge below
-the SRAMs, beside the ``res_`` and ``band_`` pins at the south center. The relay
+Band buffer 0 and 1 form half 0, and 2 and 3 form half 1. The SRAMs stand flush
+with the south edge of the core. The alleys are 20 um wide, except the one between
+positions 2 and 3 at the center of the strip, which is 48 um wide and holds the
+output formatter in front of the ``res_`` and ``band_`` pins at the south center.
+The relay
 stages for the far lanes sit along the strip under the lanes, and the ring and scan
 logic sits at the west end beside their pins. Every signal between a lane and the
 top is registered on both sides, within 20 um of its pin.
@@ -438,8 +505,8 @@ every lane within 650 ps, with at most 120 ps of skew across the block, at SS an
 FF. Lane 7's clock pin is about 1,250 um of wire from the corner, and no route to
 it is shorter. The top therefore runs one trunk from the corner to the middle of the
 strip and splits it there as an H-tree to the eight lanes' ``core_clk`` pins at the
-center of each lane's south edge. With the lane pins at 152 um spacing, the three
-levels of the tree branch by 304, 152 and 76 um, so every lane pin sees the same
+center of each lane's south edge. With the lane pins at 152.5 um spacing, the three
+levels of the tree branch by 305, 152.5 and 76 um, so every lane pin sees the same
 wire length and the same buffer sequence and the pins stay matched at both corners.
 Delay cells are not used to balance lanes, because their delay scales with the
 corner while the wire delay does not. The top's own flops and SRAMs are tapped from
@@ -460,9 +527,13 @@ separate macro tree.
 The spread and the lane skew add to 90 ps, and the remaining 30 ps covers the
 top's own sinks. The trunk and the H-tree use SLVT ``BUFx12f`` or ``BUFx16f`` on a
 double-width, double-spacing rule on M6 and M7. Clock gates are ``ICGx2`` or larger,
-or are followed by a buffer. A trial trunk and a trial lane tree are built at the
-first floorplan to confirm these figures before the RTL is frozen. The estimate
-behind the 420 ps is given in `Sizes and margins`_.
+or are followed by a buffer. The estimate behind the 420 ps is given in `Sizes and
+margins`_.
+
+A trial trunk and H-tree on the top's first placement reached the eight lane pins
+in 436 to 440 ps at SS, 16 to 20 ps over the 420 ps budget, with 4.5 ps of spread
+between the pins. With lane trees of 200 ps that leaves 10 ps of the 650 ps limit
+rather than 30 ps. No lane tree and no FF figure has been recorded yet.
 
 rx_clk
 ------
@@ -490,10 +561,15 @@ notes require. The SRAM supply pins are M4 stripes across the whole macro, so th
 M5 straps that cross a macro connect to it directly.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
-their drops add. A lane may drop 1.0% from its M6 pins to any cell (7 mV at the
-typical 0.70 V), and the top 2.0% from the bumps to any cell or lane pin (14 mV).
-The top's analysis counts each lane at the lane's own sign-off power, drawn at the
-lane's M6 supply pins, so the lanes' current flows through the top's grid.
+their drops add. A lane may drop 1.0% from its M6 supply pins to any of its cells
+(7 mV at the typical 0.70 V). The top's share of 2.0% (14 mV) covers the drop from
+the bumps to every cell of the top and to the lanes' M6 supply pins, with each
+lane's own power drawn at those pins. The lanes draw most of the block's current,
+and all of it flows through the top's grid, so a top analysis without them would
+meet its share on paper only. The sign-off command counts each hardened copy at the
+top with the power of that block's own sign-off run (sign-off help on levels,
+section "A hardened block"), so each of the eight lanes is drawn at the lane's
+sign-off power.
 
 The SRAM powers are the specification's estimates: 4 mW per 256x256, 2.5 mW per
 256x128, 1.5 mW per 256x64 and 1 mW per 128x64. A lane's SRAMs therefore draw
@@ -522,44 +598,86 @@ limit its clock power to the words being written.
 Engine throughput
 =================
 
-An engine spends 3 cycles loading, 16 inserting, 32 scanning and 3 finishing, 54
-cycles for a job of 16 timestamps, against the limit of 56. At the limit, three
-engines take
+An engine's occupancy is counted from the cycle after its dispatch (cycle 1) to
+the cycle of its release to the refine unit, both included, and ``BATCH_MAX``
+holds the longest one seen for a job of 16 timestamps. The limit is 56 cycles.
+Without any wait on a shared port, a job of 16 runs as follows.
 
-   3 x 16 / 56 x 1.47 GHz = 1.26 G timestamps/s
+.. csv-table::
+   :header: "Phase", "Cycles", "Count"
+   :widths: 60, 20, 20
 
-per lane, and 1.31 G at the planned 54 cycles, against the link's peak of 800 M
-words/s. The headroom (1.26 / 0.80 = 1.58) covers SRAM port waits and an uneven
-spread of photons over the pixels. Two engines take 2 x 16 / 56 x 1.47 GHz =
-0.84 G, just above the peak, and one engine 0.42 G, so with ``ENGINES`` = 1 a lane
-keeps up only with about half the link's peak rate.
+   "load: list, tracker and first queue word read", "1 to 2", "2"
+   "16 timestamps fed, one per cycle (the engine loads in cycle 3)", "3 to 18", "16"
+   "last timestamp in the arrival register", "19", "1"
+   "scan: last insertion, 31 window starts of a full list, three finish cycles", "20 to 54", "35"
+   "hand-off to the refine unit, in the done cycle", "54", "0"
+   "occupancy", "", "54"
+
+The hand-off waits only when an older job is released in the same cycle, which
+never raises the longest occupancy (see `Refine unit`_), or when the refine unit's
+store is full. The waits that do count come from the queue SRAMs. A queue write
+always wins its bank, the dispatch's read of the first word comes next, and engine
+reads follow, lower engine first. The first word has no slack, so a lost first read
+delays every arrival by one cycle. Later words are requested as soon as a buffer
+word is free and arrive at least a cycle before they are needed, so each absorbs
+one lost cycle but not a run of them. A late last arrival delays the scan and the
+release by the same number of cycles. How late it comes depends on the traffic, so
+the worst case is measured by the bench rather than read from the RTL. The
+sustained workload reads 56 cycles at both levels, exactly at the limit.
+
+Two engines then take
+
+   2 x 16 / 54 x 1.47 GHz = 871 M timestamps/s
+
+per lane at the unobstructed 54 cycles, and 2 x 16 / 56 x 1.47 GHz = 840 M/s at the
+56-cycle limit, against the link's peak of 800 M words/s. These figures count
+occupancy alone. An engine is free again in the cycle after its release, and the
+scheduler's pick and dispatch stages take two more cycles before its next job
+starts, so an engine kept busy starts a job every 56 cycles when unobstructed and
+every 58 at the limit. The sustained rate is then 840 M/s, or
+2 x 16 / 58 x 1.47 GHz = 811 M/s at the limit, 1.4% above the link's peak. The
+margin for SRAM port waits and an uneven spread of photons over the pixels is
+therefore small, and the bench's sustained workload is what shows that it holds.
+One engine takes 16 / 56 x 1.47 GHz = 420 M/s at most, so with
+``ENGINES`` = 1 a lane keeps up with only about half the link's peak rate.
 
 The testbench's sustained workload drives all eight links at 800 M words/s and
 prints two figures. ``FIGURE batch_cycles`` is the longest engine occupancy of a
 16-timestamp job over all lanes, read from ``BATCH_MAX``, and must be at most 56.
 ``FIGURE dropped`` is the number of photon timestamps sent inside exposures to valid
-pixels that no queue accepted, and must be 0.
+pixels that no queue accepted, and must be 0. The top's bench fails the run if any
+timestamp is dropped. Both benches pass every run on the RTL with the pipelined
+refine unit.
 
 
 Sizes and margins
 =================
 
-The figures below are derived from the plan and the kit's LEF and Liberty views,
-without a tool run. They are estimates until the first synthesis and floorplan.
+The figures below are derived from the plan and the kit's LEF and Liberty views.
+Where a run has measured a figure, it is given beside the estimate and replaces it.
 
 Lane area
-   The six SRAMs take 2 x 1,404 + 3 x 702 + 361 = 5,277 um². The 37,000 cells at
-   about 0.155 um² each (scan flops are 0.36 um², and the staging file alone is
-   3,840 of them) take about 5,740 um². At 63%, (5,277 + 5,740) / 0.63 = 17,490 um²,
-   or about 140 x 125 um.
+   The six SRAMs take 2 x 1,404 + 3 x 702 + 361 = 5,277 um². The plan's 37,000
+   cells at about 0.155 um² each (scan flops are 0.36 um², and the staging file
+   alone is 3,840 of them) take about 5,740 um². At 63%,
+   (5,277 + 5,740) / 0.63 = 17,490 um², or about 140 x 125 um. Synthesis with two
+   engines gave 5,840 um² of cells, and after the scan swap the floorplan holds
+   11,920 um² of cells and SRAMs, so 63% asks for 18,920 um² of core. At the
+   largest height that the SRAM stacks allow, that is 140.13 x 135 um. The lane's
+   placement lane-p2 fills it to 64% with 12,130 um².
 
 Flops
    A lane's staging file has 80 x 48 = 3,840 flops, because a partial word holds at
-   most three timestamps. The engines add about 3 x 700, the link FIFO 16 x 25 = 400,
-   and the counts, flags, counters and ring node about 1,200, for about 7,500 flops,
-   or about 1,900 per scan chain. The top has about 3,000, mostly in the relays
-   (8 x 2 x 49), the pairing registers (8 x 64), the calibration pipeline and the
-   staged calibration word (16 x 16).
+   most three timestamps. The plan added about 700 per engine, 16 x 25 = 400 for
+   the link FIFO and about 1,200 for the counts, flags, counters and ring node, for
+   about 7,500 flops with three engines. Synthesis with two engines counted 10,151,
+   which the placed lane (lane-p2) carries as scan flops in four chains of about
+   2,540. The plan gave the top about 3,000, in the relays, the pairing registers
+   (8 x 64), the calibration pipeline and the staged calibration word (16 x 16).
+   The relays as built have 20 stages (three for lanes 0, 1, 6 and 7, two for the
+   others), each with a 48-bit register and a 48-bit skid register, so they alone
+   hold about 2,000 flops, and the top's count is likely above the plan's.
 
 Queue and list capacity
    A bank holds pixels p with the same p mod 3, at most 27 of them, so it uses
@@ -601,28 +719,40 @@ core_clk insertion
    or four buffer levels take most of its 200 ps.
 
 Top utilization
-   The top's own cells (about 3,900 um² at the same average) and SRAMs (19,583 um²) with the eight lanes
-   (140,000 um²) fill about 59% of a core of 1,204 x 230 um. The top strip alone is
-   about 19% full, which leaves room for the relays, the clock tree and the alleys.
+   The core is 1,229.2 x 248.4 um, or 305,300 um². The eight lanes take
+   8 x 140.13 x 135 = 151,340 um², the top's SRAMs 19,583 um² and its 13,390
+   synthesized cells about 2,100 um² at the plan's average, so the core is about
+   57% full. The top strip alone (1,229.2 x 108 um) is about 16% full, which leaves
+   room for the relays, the clock tree and the alleys. The plan's figure was 59% of
+   a core of 1,204 x 230 um.
 
 Pins
-   A lane's south edge carries 69 pins (``pix_`` 49, ``band_`` 2, ``core_`` 2,
-   ``scan_`` 11, ``lane_id`` 3, ``ring_clk`` and ``ring_rst_n``) over 140 um, and its
-   north edge 15. The top's west edge carries 95 pins (ring 20, scan 75) over
-   240 um, and its north edge 120 in eight groups of 15, one above each lane.
+   A lane's south edge carries 67 pins (``pix_`` 49, ``band_`` 2, ``core_`` 2,
+   ``scan_`` 11, ``lane_id`` 3) over 140 um, its north edge 15, its west edge 11
+   (``ring_clk``, ``ring_rst_n`` and the ring input) and its east edge 9 (the ring
+   output). The top's west edge carries 95 pins (ring 20, scan 75) over 252.7 um, and
+   its north edge 120 in eight groups of 15, one above each lane.
 
 
 Measured sizes
 ==============
 
-.. csv-table::
-   :header: "Figure", "Estimate", "Measured"
+The lane figures come from the lane's synthesis with two engines and its
+placement lane-p2. The top's cell count
+comes from its synthesis. The die and the lane outline are those that the flow
+configuration sets. The top's placement is not yet in the run records, so its
+utilization and flops are still open.
 
-   "lane cells", "37,000", "pending first synthesis"
-   "lane flops", "7,500", "pending first synthesis"
-   "lane area", "140 x 125 um", "pending first synthesis"
-   "top own cells", "25,000", "pending first synthesis"
-   "top own flops", "3,000", "pending first synthesis"
-   "die", "1,215 x 240 um", "pending first synthesis"
-   "top utilization", "59%", "pending first synthesis"
-   "block cells", "321,000", "pending first synthesis"
+.. csv-table::
+   :header: "Figure", "Plan", "Measured or set", "Source"
+   :widths: 22, 20, 30, 28
+
+   "lane cells", "37,000", "40,858 (40,745 at synthesis)", "lane-p2"
+   "lane flops", "7,500", "10,151, in four scan chains", "lane-p2"
+   "lane outline", "140 x 125 um", "140.13 x 135 um", "lane flow configuration"
+   "lane utilization", "63%", "64%", "lane-p2"
+   "top own cells", "25,000", "13,390", "top synthesis"
+   "top own flops", "3,000", "not recorded", ""
+   "die", "1,215 x 240 um", "1,233.5 x 252.7 um", "top flow configuration"
+   "top utilization", "59%", "about 57%, estimated", "`Sizes and margins`_"
+   "block cells", "321,000", "about 340,000", "8 x 40,858 + 13,390"
