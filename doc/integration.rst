@@ -2,7 +2,7 @@
 TPF integration notes
 =======================
 
-TPF is delivered as one hard macro, ``tpf_top``, about 1,215 x 240 um, which sits
+TPF is delivered as one hard macro, ``tpf_top``, 1,233.5 x 252.7 um, which sits
 on the logic die between the TDC die's bond field on its north side and the output
 formatter and sensor sequencer on its south side. It contains its eight lanes, so
 the chip sees only the top's ports. The block uses every metal layer up to M9
@@ -81,32 +81,43 @@ Port budgets
 The budgets below are the block's own, in ``func`` unless stated. The link budget
 is measured against the ``lane<N>_rx_clk`` pin, because that clock travels with the
 data. Every other budget counts from a clock that arrives at the block's port
-registers with this block's mean insertion delay, not from the clock pin. The
-block's insertion from the ``core_clk`` pin is close to a full period, so a budget
-counted from the pin would be off by almost a cycle.
+registers with this block's own mean insertion delay at that corner, not from the
+clock pin. The block's insertion from the ``core_clk`` pin is close to a full
+period, so a budget counted from the pin would be off by almost a cycle.
 
 .. csv-table::
    :header: "Ports", "Clock", "Input delay", "Output delay", "Measured against"
    :widths: 26, 18, 18, 14, 24
 
    "``lane<N>_rx_data``, ``lane<N>_rx_valid``", "``lane<N>_rx_clk``, both edges", "0.220 ns min, 0.405 ns max", "", "the ``rx_clk`` pin"
-   "``res_*``", "``core_clk``", "0.300 ns", "0.300 ns", "mean insertion at the port registers"
-   "``band_*``", "``core_clk``", "0.340 ns", "0.340 ns", "mean insertion at the port registers"
+   "``res_*``", "``core_clk``", "0.300 ns max, 0 min", "0.300 ns max, 0 min", "mean insertion at the port registers"
+   "``band_*``", "``core_clk``", "0.340 ns max, 0 min", "0.340 ns max, 0 min", "mean insertion at the port registers"
    "``ring_*``", "``ring_clk``", "4.5 ns", "4.5 ns", "mean insertion at the port registers"
    "``scan_*`` (``shift``)", "``scan_clk``", "4.5 ns", "4.5 ns", "mean insertion at the port registers"
 
-The output formatter and the sensor sequencer must therefore clock their registers
-on the ``res_`` and ``band_`` paths with a ``core_clk`` that arrives within this
-block's insertion range at the same corner. The range is a requirement on their
-clock tree. It is measured on the routed top, and until then the planned figure is
-the limit of 650 ps at SS. The block keeps its port registers close to the mean,
-so the range there is narrow.
+The 300 ps and 340 ps of the ``res_`` and ``band_`` paths are therefore the chip's
+share of the period only if the chip's registers on those paths see the same clock
+edge as the block's port registers. The rule for the output formatter and the
+sensor sequencer is:
+
+* their registers on the ``res_`` and ``band_`` paths must be clocked by a
+  ``core_clk`` that arrives within this block's insertion range at the port
+  registers (the minimum to the maximum in the table below) at the same corner,
+* any phase difference d between their clock and this block's mean insertion is
+  taken from their own share. A clock that arrives d early leaves d less of the
+  300 or 340 ps on the paths out of the block and needs d more hold on the paths
+  into it, and a clock that arrives d late does the reverse.
+
+The range is measured on the routed top with its lanes, in the flat timing run. The
+block keeps its port registers close to the mean, so the range is narrow. Until the
+run is recorded the only bound is the planned insertion limit of 650 ps at SS with
+120 ps of skew across the block.
 
 .. csv-table::
    :header: "Corner", "Minimum (ps)", "Mean (ps)", "Maximum (ps)"
 
-   "SS, 0.63 V, 100 C", "pending routed top", "pending routed top", "pending routed top"
-   "FF, 0.77 V", "pending routed top", "pending routed top", "pending routed top"
+   "SS, 0.63 V, 100 C", "to be filled from the flat timing run", "to be filled from the flat timing run", "to be filled from the flat timing run"
+   "FF, 0.77 V", "to be filled from the flat timing run", "to be filled from the flat timing run", "to be filled from the flat timing run"
 
 The timing views of the block rest on the abstract SRAM models, so every timing
 figure that passes through an SRAM is an estimate.
@@ -120,8 +131,10 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.70 V typical (0.63 V at SS a
 in both directions, with the ``VDD`` and ``VSS`` bumps interleaved. That gives about
 24 x 5 = 120 bumps per rail over the block, and the block's IR-drop analysis feeds
 the grid at exactly these points. The block keeps its static drop within 3% of the
-supply from the bumps to every cell (1.0% inside each lane, 2.0% in the top), and the
-drop in the package and bumps is the chip's.
+supply from the bumps to every cell. Each lane takes 1.0% from its M6 supply pins
+to its cells, and the top 2.0% from the bumps to its own cells and to the lanes' M6
+supply pins, with every lane's own sign-off power drawn at those pins. The drop in
+the package and bumps is the chip's.
 
 The 57 SRAMs draw an estimated 114 mW. The logic power is measured on the sustained
 workload and is pending.
@@ -216,8 +229,9 @@ The block has 36 scan chains, four per lane and four in the top, on
 [35:32] to the top. In shift, ``scan_mode`` and ``scan_en`` are 1 and ``scan_clk``
 runs at up to 100 MHz. For capture, ``scan_en`` is 0 with ``scan_mode`` still 1.
 ``scan_en`` is also the test enable of every clock gate. The tester holds every
-reset inactive (high) during scan. The chains are about 1,900 flops long in the
-lanes and 750 in the top (estimates), and their exact order comes with the netlist.
+reset inactive (high) during scan. A lane's chains hold 10,151 flops, about 2,540
+each, as placed. The top's chains are estimated at about 750 flops each. The exact
+order comes with the netlist.
 
 
 Hand-off views

@@ -86,6 +86,21 @@ clocks, resets and static inputs goes to a register first. The top registers the
 ``pix_`` and ``band_`` signals on its side as well.
 
 
+Port timing
+===========
+
+The link is timed against its own ``rx_clk`` pin (see `Format and timing`_). Every
+other port budget, at both levels, counts from a clock that reaches the level's
+port registers with that level's own mean insertion delay at the corner, not from
+the clock pin. At the top, the ``res_`` budget of 300 ps and the ``band_`` budget of
+340 ps are the chip's share of the period on that reference. The output formatter
+and the sensor sequencer must clock their registers on these paths with a
+``core_clk`` that arrives within the block's insertion range at its port registers
+at the same corner, and any phase difference from the block's mean insertion comes
+out of their share. The budgets and the insertion range at SS and FF are given in
+the TPF integration notes.
+
+
 Link
 ====
 
@@ -324,7 +339,7 @@ stop at 0xFFFF.
    "0x08", "``DROP_INDEX``", "RO", "0", "photons with a pixel index of 80 or more inside an exposure, saturating"
    "0x09", "``FRAMING``", "RO", "0", "framing errors, saturating"
    "0x0A", "``RX_RESETS``", "RO", "0", "rx reset events that closed an exposure, saturating"
-   "0x0B", "``BATCH_MAX``", "RO", "0", "longest engine occupancy of a 16-timestamp job, in core cycles, from dispatch to release"
+   "0x0B", "``BATCH_MAX``", "RO", "0", "longest engine occupancy of a 16-timestamp job, in core cycles, from the cycle after its dispatch to the cycle of its release, both counted"
    "0x0C", "``JOBS``", "RO", "0", "jobs completed, wrapping at 16 bits"
 
 Top registers
@@ -415,7 +430,7 @@ show only as latency, and an engine's waits stay within the 56-cycle bound of
    :header: "SRAM", "Users", "Order", "Same word"
    :widths: 14, 30, 24, 32
 
-   "queue bank (3 per lane)", "queue manager's whole-word writes (at most one per cycle over the three banks), engine reads of a job's words", "the write first, then engine reads, lowest-numbered engine first", "a pixel holds at most 32 timestamps in its 8 words, so a write never meets a word that a job has yet to read. A last job takes its partial word from the staging flops."
+   "queue bank (3 per lane)", "queue manager's whole-word writes (at most one per cycle over the three banks), the dispatch's read of a job's first word, engine reads of the job's other words", "the write first, then the dispatch's read, then engine reads, lowest-numbered engine first", "a pixel holds at most 32 timestamps in its 8 words, so a write never meets a word that a job has yet to read. A last job's partial word is written from the staging flops at its dispatch, ahead of the job's read of it."
    "list (2 per lane, used as a pair)", "engine loads (two reads), engine write-backs (two writes during the scan)", "a dispatch's two reads first, then write-backs, lowest-numbered engine first. Dispatches are at least two cycles apart, so loads never overlap.", "the write-back ends before the engine is released, and the pixel is busy until its tracker write, so the pixel's next load reads the new list"
    "tracker (1 per lane)", "engine loads (one read per job), refine unit writes (one per job), read-out (80 reads per band)", "a dispatch's read first, then the refine write, then read-out reads. The read-out runs only when the engines and the refine unit are idle.", "a load is for a pixel that is not busy and a write for one that is, so they never meet on a word"
    "calibration (5 in the top)", "result pipeline reads (one per result), ring commits (``CAL_ADDR``)", "the commit first, and the pipeline stalls for that cycle", "see `Calibration write during a band`_"
