@@ -93,5 +93,7 @@ set_max_delay 680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 # Held data, see above.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
-# scan_out follows the last flop of each chain, which nothing samples outside shift.
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan outputs
+# scan_out follows the last flop of each chain and is read by the tester only in shift, where it has its 4.5 ns
+# budget. Outside shift nothing samples it, so it keeps that same bound here rather than a core_clk budget.
+set_max_delay 4500 -to [get_ports {scan_out[*]}]

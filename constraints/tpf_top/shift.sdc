@@ -42,8 +42,10 @@ set_input_delay {*}$scan -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan -max 4500 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
 
-# The functional outputs toggle while the chains shift, and the tester ignores them until capture.
-set_false_path -to [get_ports {res_data[*] res_valid band_ready ring_out_data[*] ring_out_frame}]
+# Functional outputs
+# They toggle while the chains shift, and the tester ignores them until capture. They are held to one scan_clk
+# period instead of the functional budgets, which count from core_clk and ring_clk edges that shift does not have.
+set_max_delay 10000 -to [get_ports {res_data[*] res_valid band_ready ring_out_data[*] ring_out_frame}]
 
 # In shift the ring nodes of both levels run on scan_clk, so paths that the lanes' views and the top's ring
 # mux give between ring_clk and scan_clk are not live. They are bounded to one period either way.

@@ -12,10 +12,12 @@ report_clock_skew -hold -digits 1
 
 # Capture flops of the link: the data inputs that the rx_ pins reach, with the worst path to each
 puts "== link capture, data-to-clock skew"
-set link [get_ports {rx_data[*] rx_valid}]
+# The top has no capture flops of its own: its links end in the lanes' abstracts
+set link [get_ports -quiet {rx_data[*] rx_valid}]
 set lowest inf
 set highest -inf
 foreach kind {max min} {
+    if {![llength $link]} break
     set offsets {}
     foreach end [find_timing_paths -from $link -path_delay $kind -group_path_count 1000 -endpoint_path_count 1] {
         set start [[$end path] start_path]

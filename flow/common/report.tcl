@@ -40,10 +40,9 @@ report_tns -digits 1
 puts "== hold"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-foreach clock {core_clk rx_clk ring_clk} {
-    puts "== worst setup paths to $clock"
-    report_checks -path_delay max -to [get_clocks $clock] -group_path_count 3 -endpoint_path_count 1 \
-        -fields {fanout} -digits 1
+foreach clock [all_clocks] {
+    puts "== worst setup paths to [get_name $clock]"
+    report_checks -path_delay max -to $clock -group_path_count 3 -endpoint_path_count 1 -fields {fanout} -digits 1
 }
 puts "== worst hold paths"
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 -format end

@@ -84,6 +84,32 @@ foreach corner {ss ff} {
     }
 }
 
+# The top's own subtrees: each tap's registers and the SRAMs, by their mean arrival at both corners
+source $::env(TOP_FLOW_DIR)/place_util.tcl
+lappend lines [format "%-22s %6s %12s %12s" subtree sinks "SS nominal" "FF nominal"]
+set subtree_means {}
+set roots [lsort -dictionary [lmap inst [$block getInsts] {
+    if {![regexp {^clk_(tap|gate_tap|sram)_} [$inst getName]]} continue
+    $inst getName
+}]]
+foreach name $roots {
+    set inst [$block findInst $name]
+    set pins [clock_sinks [[$inst findITerm Y] getNet]]
+    set row [list $name [llength $pins]]
+    foreach corner {ss ff} {
+        set times [lmap pin $pins { arrival_at [get_full_name $pin] $corner }]
+        lappend row [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    }
+    if {![string match clk_sram_* $name]} {
+        lappend subtree_means [lindex $row 2]
+    }
+    lappend lines [format "%-22s %6d %12.1f %12.1f" {*}$row]
+}
+if {[llength $subtree_means]} {
+    lappend lines [format "register subtrees at SS: %.1f to %.1f ps" [tcl::mathfunc::min {*}$subtree_means] \
+        [tcl::mathfunc::max {*}$subtree_means]]
+}
+
 # The top's own registers, for comparison with the lanes' own budget
 foreach corner {ss ff} {
     with_output_to_variable text { report_clock_latency -clock core_clk -scenes $corner -digits 1 }

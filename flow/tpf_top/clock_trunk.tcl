@@ -4,7 +4,7 @@ global tpf_sram_clock_pins
 source $::env(TOP_FLOW_DIR)/place_util.tcl
 set trunk_cell BUFx16f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
-set trunk_step 250.0
+set trunk_step [expr {[info exists ::env(EXP_STEP)] ? $::env(EXP_STEP) : 250.0}]
 
 # Lanes in column order and the net that reaches all their core_clk pins
 set lanes [lanes_in_order]
@@ -37,19 +37,31 @@ if {$fast_mux ne "NULL"} {
     $root_driver swapMaster $fast_mux
 }
 
-# The top's own sinks, by quarter of the strip, each quarter tapped at the H-tree's last level
+# The top's own sinks. Free registers join the tap of the nearest lane, clock gates the gate tap of the nearest
+# lane pair.
 set lane_pins [lmap lane $lanes { pin_centre [$lane findITerm core_clk] }]
 set pin_y [lindex $lane_pins 0 1]
 set tree_y [expr {$pin_y - 6.0}]
+set lane_x [lmap pin $lane_pins { lindex $pin 0 }]
 set pair_x {}
 for {set k 0} {$k < 4} {incr k} {
-    lappend pair_x [expr {([lindex $lane_pins [expr {2 * $k}] 0] + [lindex $lane_pins [expr {2 * $k + 1}] 0]) / 2.0}]
+    lappend pair_x [expr {([lindex $lane_x [expr {2 * $k}]] + [lindex $lane_x [expr {2 * $k + 1}]]) / 2.0}]
 }
+proc nearest {x positions} {
+    set best 0
+    for {set k 1} {$k < [llength $positions]} {incr k} {
+        if {abs($x - [lindex $positions $k]) < abs($x - [lindex $positions $best])} {
+            set best $k
+        }
+    }
+    return $best
+}
+
 # SRAM clock pins leave the net now and join the register tree after it is built, because the tree builder
 # would otherwise give them a macro tree of their own that runs far ahead of the flops.
 set ::tpf_sram_clock_pins {}
-set quarters {{} {} {} {}}
-set gate_quarters {{} {} {} {}}
+set lane_sinks [lrepeat 8 {}]
+set gate_sinks [lrepeat 4 {}]
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getInst] getMaster] eq [[lindex $lanes 0] getMaster]} continue
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -57,72 +69,70 @@ foreach iterm [$root_net getITerms] {
         $iterm disconnect
         continue
     }
-    lassign [pin_centre $iterm] x y
-    set nearest 0
-    for {set k 1} {$k < 4} {incr k} {
-        if {abs($x - [lindex $pair_x $k]) < abs($x - [lindex $pair_x $nearest])} {
-            set nearest $k
-        }
-    }
+    set x [lindex [pin_centre $iterm] 0]
     set pin [sta::db_to_sta_pin $iterm]
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lset gate_quarters $nearest [concat [lindex $gate_quarters $nearest] [list $pin]]
+        set k [nearest $x $pair_x]
+        lset gate_sinks $k [concat [lindex $gate_sinks $k] [list $pin]]
     } else {
-        lset quarters $nearest [concat [lindex $quarters $nearest] [list $pin]]
+        set k [nearest $x $lane_x]
+        lset lane_sinks $k [concat [lindex $lane_sinks $k] [list $pin]]
     }
 }
 
-# Lane drivers right below each lane's pin, for a sharp edge at the pin
-set lane_drivers {}
-foreach lane $lanes pin $lane_pins {
-    lappend lane_drivers [buffer clk_lane_[llength $lane_drivers] \
-        [list [sta::db_to_sta_pin [$lane findITerm core_clk]]] [lindex $pin 0] $tree_y $trunk_cell]
-}
-
-# Pair level: each buffer drives the lane drivers of a pair and the tap of its quarter's free registers. The
-# clock gates of a quarter hang on a tap one level up, which the middle level drives, because a gate and the
-# short tree behind it take about one level longer than the free registers' tree.
-set last_level {}
+# Every branch point holds one buffer for each direction, so that no buffer drives two long arms. Each lane's
+# buffer drives the lane pin and the tap of the top's registers under that lane, both at the end of one arm.
 set taps {}
-set gate_taps {}
-for {set k 0} {$k < 4} {incr k} {
-    set pair [list [input_of [lindex $lane_drivers [expr {2 * $k}]]] [input_of [lindex $lane_drivers [expr {2 * $k + 1}]]]]
-    set x [lindex $pair_x $k]
-    if {[llength [lindex $quarters $k]]} {
-        set tap [buffer clk_tap_$k [lindex $quarters $k] $x [expr {$tree_y - 3.0}] $tap_cell]
-        lappend pair [input_of $tap]
+set lane_level {}
+for {set index 0} {$index < 8} {incr index} {
+    set loads [list [sta::db_to_sta_pin [[lindex $lanes $index] findITerm core_clk]]]
+    set x [lindex $lane_x $index]
+    if {[llength [lindex $lane_sinks $index]]} {
+        set tap [buffer clk_tap_$index [lindex $lane_sinks $index] $x [expr {$tree_y - 3.0}] $tap_cell]
+        lappend loads [input_of $tap]
         lappend taps [[[$tap findITerm Y] getNet] getName]
     }
-    if {[llength [lindex $gate_quarters $k]]} {
-        set tap [buffer clk_gate_tap_$k [lindex $gate_quarters $k] [expr {$x + 2.0}] [expr {$tree_y - 3.0}] $tap_cell]
-        lappend gate_taps [input_of $tap]
-        lappend taps [[[$tap findITerm Y] getNet] getName]
-    } else {
-        lappend gate_taps {}
-    }
-    lappend last_level [buffer clk_h2_$k $pair $x $tree_y $trunk_cell]
+    set k [expr {$index / 2}]
+    lappend lane_level [buffer clk_h2_$index $loads [lindex $pair_x $k] $tree_y $trunk_cell]
 }
 
-# Middle level, a repeater halfway along each of its two long arms, and the centre of the H-tree
-set west_x [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2.0}]
-set east_x [expr {([lindex $pair_x 2] + [lindex $pair_x 3]) / 2.0}]
-set centre_x [expr {($west_x + $east_x) / 2.0}]
-set west [buffer clk_h1_0 [concat [list [input_of [lindex $last_level 0]] [input_of [lindex $last_level 1]]] \
-    [lindex $gate_taps 0] [lindex $gate_taps 1]] $west_x $tree_y $trunk_cell]
-set east [buffer clk_h1_1 [concat [list [input_of [lindex $last_level 2]] [input_of [lindex $last_level 3]]] \
-    [lindex $gate_taps 2] [lindex $gate_taps 3]] $east_x $tree_y $trunk_cell]
-set west_arm [buffer clk_arm_0 [list [input_of $west]] [expr {($west_x + $centre_x) / 2.0}] $tree_y $trunk_cell]
-set east_arm [buffer clk_arm_1 [list [input_of $east]] [expr {($east_x + $centre_x) / 2.0}] $tree_y $trunk_cell]
-set centre [buffer clk_h0 [list [input_of $west_arm] [input_of $east_arm]] $centre_x $tree_y $trunk_cell]
+# Pair level. The clock gates of a pair hang on a tap one level up, because a gate and the short tree behind it
+# take about one level longer than the free registers' tree.
+set pair_level {}
+set h1_x {}
+for {set k 0} {$k < 4} {incr k} {
+    lappend h1_x [expr {([lindex $pair_x [expr {$k & 2}]] + [lindex $pair_x [expr {$k | 1}]]) / 2.0}]
+}
+for {set k 0} {$k < 4} {incr k} {
+    set loads [list [input_of [lindex $lane_level [expr {2 * $k}]]] [input_of [lindex $lane_level [expr {2 * $k + 1}]]]]
+    if {[llength [lindex $gate_sinks $k]]} {
+        set tap [buffer clk_gate_tap_$k [lindex $gate_sinks $k] [expr {[lindex $pair_x $k] + 2.0}] \
+            [expr {$tree_y - 3.0}] $tap_cell]
+        lappend loads [input_of $tap]
+        lappend taps [[[$tap findITerm Y] getNet] getName]
+    }
+    lappend pair_level [buffer clk_h1_$k $loads [lindex $h1_x $k] $tree_y $trunk_cell]
+}
 
-# Trunk from the root mux north to the tree's row, then east to the centre, in equal steps. Steps of about
-# 250 um gave the least delay on the double-width wire.
+# Half level: a repeater halfway along each long arm, and a buffer for each arm at the centre of the H-tree
+set west_x [lindex $h1_x 0]
+set east_x [lindex $h1_x 2]
+set centre_x [expr {($west_x + $east_x) / 2.0}]
+set west_arm [buffer clk_arm_0 [list [input_of [lindex $pair_level 0]] [input_of [lindex $pair_level 1]]] \
+    [expr {($west_x + $centre_x) / 2.0}] $tree_y $trunk_cell]
+set east_arm [buffer clk_arm_1 [list [input_of [lindex $pair_level 2]] [input_of [lindex $pair_level 3]]] \
+    [expr {($east_x + $centre_x) / 2.0}] $tree_y $trunk_cell]
+set west [buffer clk_h0_0 [list [input_of $west_arm]] $centre_x $tree_y $trunk_cell]
+set east [buffer clk_h0_1 [list [input_of $east_arm]] $centre_x $tree_y $trunk_cell]
+
+# Trunk from the root mux north to the tree's row, then east to the centre, in equal steps of at most
+# trunk_step. The last trunk buffer drives the two centre buffers.
 lassign [pin_centre $root_output] start_x start_y
 set rise [expr {$tree_y - $start_y}]
 set length [expr {$rise + $centre_x - $start_x}]
 set steps [expr {int(ceil($length / $trunk_step))}]
-set next $centre
-set trunk [list $centre]
+set next [list [input_of $west] [input_of $east]]
+set trunk {}
 for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
     set along [expr {$length * $step / $steps}]
     if {$along <= $rise} {
@@ -132,20 +142,24 @@ for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
         set x [expr {$start_x + $along - $rise}]
         set y $tree_y
     }
-    set next [buffer clk_trunk_$step [list [input_of $next]] [expr {$x + 1.0}] $y $trunk_cell]
-    lappend trunk $next
+    set inst [buffer clk_trunk_$step $next [expr {$x + 1.0}] $y $trunk_cell]
+    set next [list [input_of $inst]]
+    lappend trunk $inst
 }
 
 # Double width and spacing on the trunk and H-tree, which the sizers leave alone
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 set trunk_nets [list [$root_net getName]]
-set tree [concat $trunk [list $west_arm $east_arm $west $east] $last_level $lane_drivers]
+set tree [concat $trunk [list $west $east $west_arm $east_arm] $pair_level $lane_level]
 foreach inst $tree {
     lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
 }
+# The router keeps clock nets that reach no register on the clock layers, but the lane pins count as clock pins
+# of a macro, so the last level is held to M6 and M7 by name.
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
 }
+set_net_routing -layers M6-M7 [get_nets $trunk_nets]
 set_dont_touch [get_nets $trunk_nets]
 set_dont_touch [get_cells [concat [list [$root_driver getName]] [lmap inst $tree { $inst getName }]]]
 
@@ -159,18 +173,43 @@ foreach inst [$block getInsts] {
     }
 }
 
-# ring_clk reaches the lanes and the top's ring mux straight from its port. The tree builder gives it a tree of
-# its own, and one below the ring mux.
-lappend taps [[[$block findBTerm ring_clk] getNet] getName]
+# ring_clk reaches the lanes through the line of buffers that the placement put under their pins. Below the
+# top's ring mux, the free ring registers and the clock gates get a tap each, as core_clk's do, so that the
+# gated half can be balanced against the free one after the tree is built.
+set ring_mux ""
 foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
     set inst [$iterm getInst]
-    if {[$inst getMaster] eq [[lindex $lanes 0] getMaster]} continue
-    foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend taps [[$output getNet] getName]
-        }
+    if {[$inst getMaster] ne [[lindex $lanes 0] getMaster] && ![string match *_line_* [$inst getName]]} {
+        set ring_mux $inst
     }
 }
-set ::env(CTS_ARGS) [list -clk_nets [lsort -unique $taps] -sink_clustering_enable -repair_clock_nets \
+if {$ring_mux eq ""} {
+    error "ring_clk reaches no clock mux of the top"
+}
+set ring_output ""
+foreach iterm [$ring_mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set ring_output $iterm
+    }
+}
+set ring_net [$ring_output getNet]
+set ring_sinks {}
+set ring_gates {}
+foreach iterm [$ring_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ring_gates [sta::db_to_sta_pin $iterm]
+    } else {
+        lappend ring_sinks [sta::db_to_sta_pin $iterm]
+    }
+}
+lassign [pin_centre $ring_output] ring_x ring_y
+foreach {kind loads} [list ring_tap $ring_sinks ring_gate_tap $ring_gates] {
+    if {![llength $loads]} continue
+    set tap [buffer clk_$kind $loads $ring_x $ring_y $tap_cell]
+    lappend taps [[[$tap findITerm Y] getNet] getName]
+}
+
+set ::env(CTS_ARGS) [list -clk_nets [lsort -unique $taps] -sink_clustering_enable -repair_clock_nets -max_skew 20 \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]
 puts "clock trunk: [llength $trunk] trunk buffers, tree nets [lsort -unique $taps]"

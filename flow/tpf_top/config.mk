@@ -22,13 +22,17 @@ export CORNER = WC
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 
 # Lanes, hardened once, and the SRAMs
+# The abstract is a run-time copy of the lane's, made by lane_abstract.tcl, with its obstructions held to its
+# outline so that the router reaches the pins on its south and north edges
 export LANE_VIEWS ?= $(PROJECT_ROOT)/build/tpf_lane/views
-export LANE_LEF ?= $(LANE_VIEWS)/tpf_lane.lef
+export LANE_LEF ?= $(PROJECT_ROOT)/build/tpf_top/lane/tpf_lane.lef
 export LANE_LIB_SLOW ?= $(LANE_VIEWS)/tpf_lane_slow.lib
 export LANE_LIB_FAST ?= $(LANE_VIEWS)/tpf_lane_fast.lib
 export ADDITIONAL_LEFS = $(LANE_LEF) \
                          $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export LANE_GDS ?= $(PROJECT_ROOT)/build/tpf_lane/results/asap7/tpf_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
 export ADDITIONAL_LIBS = $(LANE_LIB_SLOW) \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -88,6 +92,7 @@ export TPF_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
@@ -95,3 +100,14 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+
+# Timing repair, hold at both corners
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/stage_setup.tcl
+
+# Final report: the supply mesh needs resistance on M8 and M9
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl

@@ -1,7 +1,7 @@
 # tpf_top floorplan: lanes, SRAMs and pins, all found by query
 
 # The flow sources this inside a procedure, and the procedures below share these.
-global block dbu alley sram_y
+global block dbu alley sram_y pair_gap
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -57,17 +57,24 @@ if {[llength $calibration] != 5 || [llength $band_buffer] != 4} {
 }
 set alley 20.0
 set centre_alley 48.0
+
+# The two SRAMs of a pair stand 1.08 um apart. The widths snapped to the site left 14 to 20 nm between their
+# obstructions on M1 to M4, under the layers' spacing.
+set pair_gap 1.08
 set west_row [list [lindex $calibration 0] [lindex $calibration 1] alley \
                    [lindex $calibration 2] [lindex $calibration 3]]
 set east_row [list [lindex $calibration 4] [lindex $band_buffer 0] alley \
                    [lindex $band_buffer 1] [lindex $band_buffer 2] alley [lindex $band_buffer 3]]
 proc row_width {row} {
     set width 0.0
+    set first 1
     foreach item $row {
         if {$item eq "alley"} {
             set width [expr {$width + $::alley}]
+            set first 1
         } else {
-            set width [expr {$width + [[$item getMaster] getWidth] / double($::dbu)}]
+            set width [expr {$width + [[$item getMaster] getWidth] / double($::dbu) + ($first ? $::pair_gap : 0.0)}]
+            set first [expr {!$first}]
         }
     }
     return $width
@@ -85,6 +92,9 @@ proc place_row {row x} {
         }
         place_fixed $item $x $::sram_y $orient
         set x [snap [expr {$x + [[$item getMaster] getWidth] / double($::dbu)}] 0.054]
+        if {$orient eq "R0"} {
+            set x [snap [expr {$x + $::pair_gap}] 0.054]
+        }
         set orient [expr {$orient eq "R0" ? "MY" : "R0"}]
     }
     return $x

@@ -5,13 +5,16 @@ source $::env(TOP_FLOW_DIR)/place_util.tcl
 
 # Each signal that all lanes take from one port runs along the strip with one buffer under each lane's pin, so
 # that no repair strings a chain of small buffers across the die. scan_clk is among them because it is constant
-# in the functional constraints, so the tree builder never sees it.
+# in the functional constraints, so the tree builder never sees it, and ring_clk so that every lane's ring root
+# sits behind the same buffer. Each lane's ring_clk then comes one stage after its west neighbour's, and the
+# ring hop between them gets its hold from delay cells.
 set lines {
     scan_clk   BUFx8_ASAP7_75t_L
     scan_en    BUFx8_ASAP7_75t_L
     scan_mode  BUFx4_ASAP7_75t_L
     core_rst_n BUFx8_ASAP7_75t_L
     ring_rst_n BUFx4_ASAP7_75t_L
+    ring_clk   BUFx8_ASAP7_75t_L
 }
 set lanes [lanes_in_order]
 set offset 8.0

@@ -78,3 +78,25 @@ proc buffer {name loads x y master} {
 }
 
 proc input_of {inst} { sta::db_to_sta_pin [$inst findITerm A] }
+
+# Clock pins behind a net of the tree, through the tree's buffers and the clock gates
+proc clock_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set next [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set next [[$inst findITerm Y] getNet]
+        } else {
+            lappend found [sta::db_to_sta_pin $iterm]
+            continue
+        }
+        if {$next ne "NULL"} {
+            lappend found {*}[clock_sinks $next]
+        }
+    }
+    return $found
+}

@@ -1,58 +1,125 @@
 # After the tree: SRAM clocks onto the register tree, then repair against port budgets that follow the tree
 
 global block dbu
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-proc centre_of {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Leaf nets of the tree: nets driven by a tree buffer that reach register clock pins
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match clkbuf_* [[$iterm getInst] getName]]} {
-            lappend leaves [list $net {*}[centre_of [$inst findITerm Y]]]
-            break
-        }
-    }
-}
-
-# Each SRAM's clock pin joins the nearest leaf net, so that it is clocked with the flops around it
-foreach entry $::tpf_sram_clock_pins {
-    lassign $entry inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [centre_of $iterm] x y
-    set best ""
-    set best_distance inf
-    foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "no leaf of the clock tree for $inst_name/$pin_name"
-    }
-    $iterm connect $best
-}
+source $::env(TOP_FLOW_DIR)/place_util.tcl
 
 # Port delays now count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(TPF_SDC)
 set_propagated_clock [all_clocks]
 
-# Repair on wires from a global route, since estimates from the placement price the double-width trunk as a
-# plain signal wire, about three times its resistance
+# Clock arrivals come from a global route, since estimates from the placement price the double-width trunk as
+# a plain signal wire, about three times its resistance
 set_routing_layers -signal $::env(TPF_SIGNAL_LAYERS) -clock $::env(TPF_CLOCK_LAYERS)
-global_route -allow_congestion
-estimate_parasitics -global_routing
+proc route_and_estimate {} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
+route_and_estimate
+
+proc mean_arrival {tap} {
+    set times {}
+    foreach pin [clock_sinks [[$tap findITerm Y] getNet]] {
+        set time [get_property $pin arrival_max_rise]
+        if {[string is double -strict $time] && abs($time) < 1e6} {
+            lappend times $time
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+
+# Taps of the top's own registers: core_clk's by lane and by lane pair for the clock gates, and ring_clk's for
+# the free ring registers and the clock gates
+set core_taps {}
+set ring_taps {}
+foreach inst [$block getInsts] {
+    if {[regexp {(^|/)clk_(gate_)?tap_} [$inst getName]]} {
+        lappend core_taps $inst
+    } elseif {[regexp {(^|/)clk_ring_(gate_)?tap} [$inst getName]]} {
+        lappend ring_taps $inst
+    }
+}
+if {![llength $core_taps]} {
+    error "no taps of the top's registers in the clock tree"
+}
+
+# Balance the subtrees of a clock: a tap whose registers see the clock early gets buffers ahead of it, as many as
+# fill the gap to the latest subtree, and the next round mends what the new routes change. The pads are cells, as
+# the subtrees mostly are, so the balance holds at the fast corner too.
+set ::pad_cell BUFx4f_ASAP7_75t_SL
+set ::pad_delay 16.0
+set ::pads {}
+proc balance {clock taps} {
+    global pad_cell pad_delay pads
+    set target [tcl::mathfunc::max {*}[lmap tap $taps { mean_arrival $tap }]]
+    for {set round 0} {$round < 6} {incr round} {
+        set means [lmap tap $taps { mean_arrival $tap }]
+        set padded 0
+        foreach tap $taps mean $means {
+            set needed [expr {int(round(($target - $mean) / $pad_delay))}]
+            for {set count 0} {$count < $needed} {incr count} {
+                set first [$tap findITerm A]
+                lassign [pin_centre $first] x y
+                set feed [sta::db_net_to_sta [$first getNet]]
+                set held [[$first getNet] isDoNotTouch]
+                if {$held} { unset_dont_touch $feed }
+                set pad [buffer clk_pad_[llength $pads] [list [sta::db_to_sta_pin $first]] $x $y $pad_cell]
+                if {$held} { set_dont_touch $feed }
+                lappend pads [$pad getName]
+                incr padded
+            }
+        }
+        puts "$clock balance round $round: subtrees [format %.1f [tcl::mathfunc::min {*}$means]] to\
+            [format %.1f [tcl::mathfunc::max {*}$means]] ps against [format %.1f $target] ps, $padded pads"
+        if {!$padded} break
+        route_and_estimate
+    }
+}
+balance core_clk $core_taps
+if {[llength $ring_taps] > 1} {
+    balance ring_clk $ring_taps
+}
+if {[llength $::pads]} {
+    set_dont_touch [get_cells $::pads]
+}
+
+# Lane taps by position
+set lane_taps {}
+foreach tap $core_taps {
+    if {[string match clk_tap_* [$tap getName]]} {
+        lappend lane_taps [list [lindex [pin_centre [$tap findITerm Y]] 0] $tap]
+    }
+}
+
+# Each SRAM takes a buffer of its own on the net of the nearest lane tap, placed beside the tap. The SRAMs then
+# see the clock one stage ahead of the registers under that tap, which leaves their read paths more time and
+# takes part of the 50 ps hold that the SRAM inputs ask for.
+set index 0
+foreach entry $::tpf_sram_clock_pins {
+    lassign $entry inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set x [lindex [pin_centre $iterm] 0]
+    set best ""
+    foreach tap $lane_taps {
+        if {$best eq "" || abs([lindex $tap 0] - $x) < abs([lindex $best 0] - $x)} {
+            set best $tap
+        }
+    }
+    set tap [lindex $best 1]
+    set tap_net [[$tap findITerm Y] getNet]
+    set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clk_sram_$index]
+    set sram_net [odb::dbNet_create $block clk_sram_$index]
+    $sram_net setSigType CLOCK
+    [$sram_buffer findITerm A] connect $tap_net
+    [$sram_buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    lassign [pin_centre [$tap findITerm Y]] tap_x tap_y
+    place_on_row $sram_buffer $tap_x [expr {$tap_y - 1.5}]
+    incr index
+}
+global_connect
+
+# Repair, hold at both corners
+route_and_estimate
 repair_timing_helper
 detailed_placement
