@@ -208,7 +208,11 @@ proc run_floorplan_check {} {
         if {$found != $count} { check_fail "$found instances of $master, $count expected" }
     }
     set obstacles [lmap inst [concat $srams $lanes] {box_um [$inst getBBox]}]
-    set alley $targets::sram_alley_min_um
+    # An alley is free space in front of a pin edge beyond the SRAM keep-out, at least a row height wide
+    set halo [setting $settings MACRO_ROWS_HALO_X]
+    set rows [$block getRows]
+    if {$halo eq "" || [llength $rows] == 0} { check_abort "no SRAM keep-out setting or no rows" }
+    set alley [expr {$halo + [microns [[[lindex $rows 0] getSite] getHeight]]}]
     foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
         set name [plain_name [$inst getName]]
         set box [box_um [$inst getBBox]]
@@ -231,7 +235,7 @@ proc run_floorplan_check {} {
             }
             if {$blocked} {
                 set verdict FAIL
-                check_fail "$name pin edge $edge has no ${alley} um alley in front"
+                check_fail "$name pin edge $edge has no [format %.2f $alley] um alley in front"
             }
         } else {
             set verdict FAIL

@@ -18,8 +18,6 @@ namespace eval targets {
     # SRAMs. Every fakeram has its pins on one vertical edge: west in R0, east in MY.
     variable sram_orientations {R0 MY}
     variable sram_flush_max_um 1.0
-    # Open space in front of a pin edge: the row halo and a few rows of hold buffers and pin logic
-    variable sram_alley_min_um 5.0
     # Back-to-back pairs stand closer than this, so that no row fits between them
     variable sram_pair_gap_max_um 2.0
     variable lane_srams {fakeram_256x128 2 fakeram_256x64 3 fakeram7_128x64 1}
