@@ -55,3 +55,8 @@ eqcheck-bad-lane: eqcheck-lane
 
 eqcheck-bad-top: eqcheck-top
 	$(call eqcheck_bad,tpf_top,--driver-of 'u_band_buffer\.g_sram\[0\]\.u_sram/u_macro:ce_in',tpf_lane)
+
+# Tool-neutral names for the project's Makefile: each level's proof, then the changed netlist it must reject
+.PHONY: equivalence-lane equivalence-top
+equivalence-lane: eqcheck-bad-lane
+equivalence-top: eqcheck-bad-top
