@@ -82,7 +82,8 @@
       "+test=rx_reset",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=flush"
+      "+test=flush",
+      "+test=backlog"
     ]
   },
   "macros": [

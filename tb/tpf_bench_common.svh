@@ -50,6 +50,8 @@ localparam real RX_EARLY = 0.313;
 localparam real RX_LATE = 0.312;
 
 logic core_clk = 1'b0;
+// core_clk stops low while core_hold is set: link words then pile up in the FIFO, and ring writes stay outstanding
+bit core_hold = 1'b0;
 logic ring_clk = 1'b0;
 logic scan_clk = 1'b0;
 logic scan_mode = 1'b0;
@@ -63,6 +65,7 @@ initial begin
   forever begin
     #(core_period / 2.0) core_clk = 1'b1;
     #(core_period / 2.0) core_clk = 1'b0;
+    if (core_hold) wait (!core_hold);
   end
 end
 

@@ -199,10 +199,14 @@ module tpf_lane_tb;
     end
   endtask
 
+  // Photons sent inside exposures to valid pixels, for FIGURE dropped
+  longint sent_in_exposure = 0;
+
   // Marker, results, model, compare
   task automatic finish_band(int junk);
     send_marker(0, junk);
     wait_band_finished(40000);
+    sent_in_exposure += band_photons[0].size();
     model_band(0, -1, 1'b0);
     compare_results();
   endtask
@@ -265,8 +269,11 @@ module tpf_lane_tb;
     queue_spread_band(0, stimulus, 24, 2, 70);
     finish_band(0);
 
+    read_accepted_total = 0;
     check_counters();
     $display("FIGURE batch_cycles %0d", batch_figure);
+    $display("FIGURE dropped %0d", sent_in_exposure - read_accepted_total);
+    if (sent_in_exposure != read_accepted_total) report_error("timestamps dropped in the workload");
   endtask
 
   // Pixel 0 is dispatched twice in a row and its last job, right before the marker, has one timestamp
@@ -545,6 +552,7 @@ module tpf_lane_tb;
     rx_reset_band(1'b1);
     check_counters();
 
+
     lane_band_start();
     queue_spread_band(0, stimulus, 18, 11, 60);
     finish_band(8);
@@ -693,6 +701,103 @@ module tpf_lane_tb;
     check_counters();
   endtask
 
+  // Words that pile up in the link FIFO while core_clk is stopped reach the queue manager in consecutive
+  // cycles, which the link rate alone never gives. The last word is written one rx_clk cycle after it is sent.
+  task automatic release_backlog();
+    while (link_backlog[0] > 0) #(1.0);
+    #(5.0);
+    core_hold = 1'b0;
+    wait_core(150);
+  endtask
+
+  task automatic test_backlog();
+    // Every pixel takes five timestamps in consecutive cycles, so its fifth is staged in the cycle in which its
+    // complete first word is written from the staging flops
+    ready_policy = READY_ALWAYS;
+    lane_band_start();
+    for (int pair = 0; pair < PIXELS / 2; pair++) begin
+      core_hold = 1'b1;
+      for (int half = 0; half < 2; half++) begin
+        for (int i = 0; i < 5; i++) send_photon(0, 2 * pair + half, 1000 + pair * 1500 + half * 700 + i * 5 + (i == 4 ? 40 : 0));
+      end
+      release_backlog();
+    end
+    finish_band(2);
+
+    ready_policy = READY_RANDOM;
+    lane_band_start();
+
+    // One pixel back to back across its staging word boundaries, then its fifth and ninth timestamps right
+    // behind a complete word
+    core_hold = 1'b1;
+    for (int i = 0; i < 6; i++) send_photon(0, 4, 2000 + i * 3);
+    send_photon(0, 5, 2500);
+    for (int i = 0; i < 3; i++) send_photon(0, 4, 2020 - i);
+    send_photon(0, 90, 7);
+    send_framing_error(0, 1'b1, 1'b0, 'h04ABCD);
+    send_photon(0, 4, 2011);
+    send_photon(0, 4, 2012);
+    release_backlog();
+
+    // Four pixels of one bank complete their words in consecutive cycles, in every bank
+    for (int bank = 0; bank < 3; bank++) begin
+      core_hold = 1'b1;
+      for (int slot = 0; slot < 3; slot++) begin
+        for (int k = 0; k < 4; k++) send_photon(0, bank + 3 * (4 * bank + k), 30000 + bank * 100 + k * 10 + slot);
+      end
+      release_backlog();
+      core_hold = 1'b1;
+      for (int k = 0; k < 4; k++) send_photon(0, bank + 3 * (4 * bank + k), 30005 + bank * 100 + k * 10);
+      for (int k = 0; k < 4; k++) send_photon(0, bank + 3 * (4 * bank + k), 30006 + bank * 100 + k * 10);
+      release_backlog();
+    end
+
+    // A pixel reaches 16 in a burst, so its job is dispatched while its next timestamps still arrive
+    for (int round = 0; round < 3; round++) begin
+      core_hold = 1'b1;
+      for (int i = 0; i < 14; i++) send_photon(0, 60 + round, 12000 + stimulus.between(-30, 30));
+      release_backlog();
+      core_hold = 1'b1;
+      for (int i = 0; i < 4; i++) send_photon(0, 60 + round, 12000 + stimulus.between(-30, 30));
+      for (int i = 0; i < 4; i++) send_photon(0, 70 + round, 500 + i);
+      release_backlog();
+    end
+
+    // The marker and the words right behind it: those photons are outside the exposure
+    core_hold = 1'b1;
+    send_photon(0, 79, 65535);
+    send_photon(0, 79, 65534);
+    send_marker(0, 'h1234);
+    send_photon(0, 79, 65533);
+    send_photon(0, 2, 100);
+    send_photon(0, 120, 100);
+    send_marker(0, 0);
+    send_framing_error(0, 1'b0, 1'b1, 'h800000);
+    release_backlog();
+    wait_band_finished(40000);
+    model_band(0, -1, 1'b0);
+    compare_results();
+    check_counters();
+
+    // A band fed in bursts of fourteen random words
+    ready_policy = READY_ALWAYS;
+    lane_band_start();
+    for (int burst = 0; burst < 20; burst++) begin
+      core_hold = 1'b1;
+      for (int i = 0; i < 14; i++) begin
+        int pixel;
+        pixel = (burst < 10) ? stimulus.below(12) : 40 + stimulus.below(40);
+        if (stimulus.chance(8)) send_photon(0, 80 + stimulus.below(48), stimulus.below(65536));
+        else if (stimulus.chance(5)) send_framing_error(0, 1'b1, 1'b0, stimulus.below(1 << 24));
+        else send_photon(0, pixel, photon_time(stimulus, 4000 + pixel * 700, 8, 70));
+      end
+      release_backlog();
+    end
+    finish_band(3);
+    check_counters();
+    check_status('b100);
+  endtask
+
   // Run selection
 
   initial begin
@@ -712,6 +817,7 @@ module tpf_lane_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "flush": test_flush();
+      "backlog": test_backlog();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);
