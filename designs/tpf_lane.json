@@ -83,7 +83,9 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=flush",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=registers",
+      "+test=overrun"
     ]
   },
   "macros": [

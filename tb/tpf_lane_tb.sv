@@ -798,6 +798,125 @@ module tpf_lane_tb;
     check_status('b100);
   endtask
 
+  // Writes to read-only, write-only and unknown addresses change nothing in the core, with core_clk running
+  // and with it stopped, where a write to WINDOW or CONTROL stays outstanding and a second one is an overrun
+  task automatic test_registers();
+    int addresses [14];
+    int value;
+    addresses = '{REG_LANE_ID, REG_LANE_STATUS, REG_ACCEPTED_LO, REG_ACCEPTED_HI, REG_DROP_FULL, REG_DROP_OUTSIDE,
+                  REG_DROP_INDEX, REG_FRAMING, REG_RX_RESETS, REG_BATCH_MAX, REG_JOBS, 'h0D, 'h81, 'hFF};
+    set_window(77);
+    ready_policy = READY_ALWAYS;
+    lane_band_start();
+    queue_spread_band(0, stimulus, 4, 21, 60);
+    wait_links_drained();
+
+    // Every write below carries bit 0 set and would close the exposure if taken as CONTROL
+    foreach (addresses[i]) ring_write(LANE_NODE, addresses[i], 'hFFFF);
+    ring_settle();
+    wait_core(50);
+    check_status('b0001);
+    ring_check("WINDOW after writes to other registers", LANE_NODE, REG_WINDOW, 77);
+    ring_check("LANE_ID after a write", LANE_NODE, REG_LANE_ID, LANE_NODE);
+    ring_write(LANE_NODE + 8, REG_CONTROL, 1);
+    ring_write(LANE_NODE + 1, REG_CONTROL, 1);
+    ring_settle();
+    wait_core(50);
+    check_status('b0001);
+
+    // With core_clk stopped, writes to read-only registers are not held as outstanding
+    core_hold = 1'b1;
+    foreach (addresses[i]) ring_write(LANE_NODE, addresses[i], 'h0001);
+    ring_write(LANE_NODE, REG_WINDOW, 52);
+    wait_ring(4);
+    core_hold = 1'b0;
+    lane_model[0].window = 52;
+    ring_settle();
+    ring_check("WINDOW written behind read-only writes with core_clk stopped", LANE_NODE, REG_WINDOW, 52);
+    check_status('b0001);
+
+    // A flush held while core_clk is stopped takes effect when it runs
+    core_hold = 1'b1;
+    ring_write(LANE_NODE, REG_CONTROL, 'h0003);
+    wait_ring(4);
+    bench_exposure_open[0] = 1'b0;
+    wire_exposure_open[0] = 1'b0;
+    core_hold = 1'b0;
+    wait_band_finished(40000);
+    sent_in_exposure += band_photons[0].size();
+    model_band(0, -1, 1'b0);
+    compare_results();
+    check_status('b00100);
+
+    // A second write while the first is outstanding is dropped and sets the sticky ring_overrun
+    core_hold = 1'b1;
+    ring_write(LANE_NODE, REG_WINDOW, 40);
+    ring_write(LANE_NODE, REG_WINDOW, 41);
+    wait_ring(4);
+    core_hold = 1'b0;
+    lane_model[0].window = 40;
+    ring_settle();
+    ring_check("WINDOW after an overrun", LANE_NODE, REG_WINDOW, 40);
+    check_status('b10100);
+    ring_write(LANE_NODE, REG_WINDOW, 44);
+    lane_model[0].window = 44;
+    ring_settle();
+    ring_check("WINDOW after the overrun", LANE_NODE, REG_WINDOW, 44);
+    check_status('b10100);
+
+    lane_band_start();
+    check_status('b10001);
+    queue_spread_band(0, stimulus, 6, 22, 60);
+    finish_band(9);
+    check_counters();
+
+    // Core reset clears ring_overrun and WINDOW, and no write from before it is applied again
+    #(0.3);
+    core_rst_n = 1'b0;
+    #(20.0);
+    clear_lane_expectations();
+    core_rst_n = 1'b1;
+    wake_links();
+    wait_core(30);
+    ring_settle();
+    ring_check("WINDOW after core reset", LANE_NODE, REG_WINDOW, WINDOW_DEFAULT);
+    check_status('b00100);
+    check_counters();
+  endtask
+
+  // Two writes while one is outstanding: both are dropped, and ring_overrun is set however many there were
+  task automatic test_overrun();
+    set_window(30);
+    core_hold = 1'b1;
+    ring_write(LANE_NODE, REG_WINDOW, 60);
+    ring_write(LANE_NODE, REG_WINDOW, 61);
+    ring_write(LANE_NODE, REG_WINDOW, 62);
+    wait_ring(4);
+    core_hold = 1'b0;
+    lane_model[0].window = 60;
+    ring_settle();
+    ring_check("WINDOW after two overruns", LANE_NODE, REG_WINDOW, 60);
+    check_status('b10100);
+
+    // Three more: an odd number
+    core_hold = 1'b1;
+    ring_write(LANE_NODE, REG_WINDOW, 63);
+    ring_write(LANE_NODE, REG_CONTROL, 1);
+    ring_write(LANE_NODE, REG_CONTROL, 1);
+    ring_write(LANE_NODE, REG_WINDOW, 64);
+    wait_ring(4);
+    core_hold = 1'b0;
+    lane_model[0].window = 63;
+    ring_settle();
+    ring_check("WINDOW after three more overruns", LANE_NODE, REG_WINDOW, 63);
+    check_status('b10100);
+
+    lane_band_start();
+    queue_spread_band(0, stimulus, 3, 23, 60);
+    finish_band(11);
+    check_counters();
+  endtask
+
   // Run selection
 
   initial begin
@@ -818,6 +937,8 @@ module tpf_lane_tb;
       "ring_reset": test_ring_reset();
       "flush": test_flush();
       "backlog": test_backlog();
+      "registers": test_registers();
+      "overrun": test_overrun();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);
