@@ -529,6 +529,56 @@ module tpf_lane_tb;
     check_status('b1100);
   endtask
 
+  // S2: with rx_clk stopped and words already through the FIFO, rx_rst_n pulses low and high, the band closes on
+  // the rx reset event, a new band starts, and only then does rx_clk run again. The read side must wait for the
+  // write side to clear its pointer, so none of the old words, and no old marker, enters the new band.
+  task automatic rx_reset_stopped_across_band_start();
+    ready_policy = READY_ALWAYS;
+    lane_band_start();
+    for (int i = 0; i < 13; i++) send_photon(0, 30 + i % 3, 5000 + i);
+    send_marker(0, 'h55);
+    for (int i = 0; i < 2; i++) send_photon(0, 31, 5100 + i);
+    // The driver's idle cycles after the last word write it into the FIFO before rx_clk stops
+    wait (link_backlog[0] == 0);
+    #(6.0);
+    link_running[0] = 1'b0;
+    wait_core(20);
+    // The marker closed this band normally; every word has been read from the FIFO
+    bench_exposure_open[0] = 1'b0;
+    wire_exposure_open[0] = 1'b0;
+    wait_band_finished(40000);
+    model_band(0, -1, 1'b0);
+    compare_results();
+
+    // A band whose exposure is open when the link resets with rx_clk stopped
+    lane_band_start();
+    #(0.37);
+    rx_rst_n[0] = 1'b0;
+    #(3.3);
+    rx_rst_n[0] = 1'b1;
+    bench_exposure_open[0] = 1'b0;
+    wire_exposure_open[0] = 1'b0;
+    exp_rx_resets[0]++;
+    wait_band_finished(40000);
+    model_band(0, 0, 1'b1);
+    compare_results();
+    check_status('b1100);
+
+    // The next band starts while rx_clk is still stopped; the FIFO still holds the old words at the old
+    // write pointer
+    wait_core(30);
+    lane_band_start();
+    check_status('b0001);
+    wait_core(60);
+    check_value("results of the new band while rx_clk is stopped", 0, pix_log.size());
+    link_running[0] = 1'b1;
+    send_idle(0, 4);
+    for (int i = 0; i < 40; i++) send_photon(0, 50 + i % 5, 9000 + i * 3);
+    finish_band('h66);
+    check_counters();
+    check_status('b100);
+  endtask
+
   task automatic test_rx_reset();
     ring_sanity();
     rx_reset_band(1'b0);
@@ -552,6 +602,7 @@ module tpf_lane_tb;
     rx_reset_band(1'b1);
     check_counters();
 
+    rx_reset_stopped_across_band_start();
 
     lane_band_start();
     queue_spread_band(0, stimulus, 18, 11, 60);
