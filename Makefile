@@ -1,6 +1,8 @@
 # TPF build: synthesis, layout and pictures of each level
 include tools/flow.mk
 include flow/tpf_top/Makefile.inc
+include tools/equivalence.mk
+include ci.mk
 
 .PHONY: lane synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane finish-lane views-lane \
 	report-lane image-lane routed-image-lane clean-lane

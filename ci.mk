@@ -1,0 +1,94 @@
+# Continuous integration and the full sign-off of both levels
+.PHONY: ci ci-function ci-function-lane ci-function-top ci-layout ci-layout-lane ci-layout-top ci-early \
+	ci-sealed ci-checks ci-equivalence signoff signoff-lane signoff-top report-final-lane
+
+CI_OUT := $(BUILD_ROOT)/ci
+SIGNOFF ?= signoff
+FUNCTION_GROUPS ?= lock,design,bench,coverage,mutants
+SEALED_GROUPS ?= lock,placement,macros,grid,routing
+LANE_DRC := $(BUILD_ROOT)/tpf_lane/reports/asap7/tpf_lane/base/5_route_drc.rpt
+TOP_DRC := $(BUILD_ROOT)/tpf_top/reports/asap7/tpf_top/base/5_route_drc.rpt
+
+# Function groups of each level beside the layout, then the checks of what the layout built
+ci:
+	$(MAKE) -j3 ci-function-lane ci-function-top ci-layout
+	$(MAKE) ci-early
+	$(MAKE) ci-sealed
+	$(MAKE) ci-checks
+	$(MAKE) ci-equivalence
+
+ci-function: ci-function-lane ci-function-top
+
+ci-function-lane:
+	$(SIGNOFF) run signoff/tpf_lane.toml --only $(FUNCTION_GROUPS) --out $(CI_OUT)/function_lane
+
+ci-function-top:
+	$(SIGNOFF) run signoff/tpf_top.toml --only $(FUNCTION_GROUPS) --out $(CI_OUT)/function_top
+
+# Each level at full size through detailed routing, GDS and its final reports at both corners
+ci-layout: ci-layout-lane ci-layout-top
+
+ci-layout-lane:
+	$(MAKE) synth-lane
+	$(MAKE) floorplan-lane
+	$(MAKE) place-lane
+	$(MAKE) cts-lane
+	$(MAKE) grt-lane
+	$(MAKE) route-lane
+	$(MAKE) finish-lane
+	$(MAKE) views-lane
+	$(MAKE) report-final-lane
+	tclsh scripts/check_flow_end.tcl lane $(BUILD_ROOT)/tpf_lane $(LANE_DRC) signoff/pending
+
+ci-layout-top: ci-layout-lane
+	$(MAKE) synth-top
+	$(MAKE) floorplan-top
+	$(MAKE) place-top
+	$(MAKE) cts-top
+	$(MAKE) grt-top
+	$(MAKE) route-top
+	$(MAKE) finish-top
+	$(MAKE) report-final-top
+	tclsh scripts/check_flow_end.tcl top $(BUILD_ROOT)/tpf_top $(TOP_DRC) signoff/pending
+
+report-final-lane:
+	$(call report,tpf_lane,6_final,slow)
+	$(call report,tpf_lane,6_final,fast)
+
+# Constraints and taps of each placed level, and the routed levels' legality, grid and routing
+ci-early:
+	$(SIGNOFF) run signoff/tpf_lane.toml --early $(call level_results,tpf_lane)/placed.def --out $(CI_OUT)/early_lane
+	$(SIGNOFF) run signoff/tpf_top.toml --early $(call level_results,tpf_top)/placed.def --out $(CI_OUT)/early_top
+
+ci-sealed:
+	$(SIGNOFF) run signoff/tpf_lane.toml --only $(SEALED_GROUPS) --out $(CI_OUT)/sealed_lane
+	$(SIGNOFF) run signoff/tpf_top.toml --only $(SEALED_GROUPS) --out $(CI_OUT)/sealed_top
+
+# The project's own checks of floorplan, scan chains and flavours, each also seen to fail on a bad input
+ci-checks:
+	$(MAKE) -f scripts/checks.mk check-floorplan-lane check-floorplan-top check-scan-lane check-scan-top \
+		check-slvt-lane check-slvt-top
+	$(MAKE) -f scripts/checks.mk check-bad-inputs
+	mkdir -p $(CI_OUT)
+	tclsh scripts/check_flow_end.tcl lane tests/cases/flow_end tests/cases/flow_end/drc.rpt \
+		tests/cases/flow_end/pending > $(CI_OUT)/flow_end_bad.log 2>&1 \
+		&& { echo "check_flow_end passed a bad report"; exit 1; } || echo "check_flow_end rejects its bad report"
+
+# The last netlist of each flow against the RTL, and a changed netlist that must be rejected
+ci-equivalence:
+	$(MAKE) equivalence-lane
+	$(MAKE) equivalence-top
+
+# Every level rebuilt from a clean checkout to GDS, then one whole sign-off run a level, lane first
+signoff:
+	$(MAKE) clean-lane clean-top
+	$(MAKE) ci-layout
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-top
+	$(MAKE) ci-checks
+
+signoff-lane:
+	$(SIGNOFF) run signoff/tpf_lane.toml
+
+signoff-top:
+	$(SIGNOFF) run signoff/tpf_top.toml
