@@ -395,7 +395,7 @@ def shift_cycles(elements):
 def wrappers(masters, directions):
     lines = []
     for master in sorted(masters):
-        if master.endswith("_R") or rvt_twin(master) == master:
+        if rvt_twin(master) == master:
             continue
         pins = directions[rvt_twin(master)]
         lines.append("module %s (%s);" % (master, ", ".join(pins)))
@@ -443,6 +443,8 @@ def bench_include(module, chains, shift_clocks):
 def level_chains(module, directions, blocks, shift_clocks, block_chains=None):
     netlist = Netlist(module, directions, blocks)
     chains = Chains(netlist, blocks, shift_clocks, block_chains)
+    if "scan_in" not in module.ports or "scan_out" not in module.ports:
+        raise ChainError("%s has no scan_in or scan_out port" % module.name)
     width = len(block_port_bits("scan_in", *module.ports["scan_in"][1:]))
     found = {}
     failures = []
