@@ -164,7 +164,8 @@
       "+test=ring_reset",
       "+test=rx_reset",
       "+test=cal_write",
-      "+test=scale"
+      "+test=registers",
+      "+test=overrun"
     ]
   },
   "macros": [

@@ -79,6 +79,21 @@ end
 
 always @(negedge core_clk) core_cycle++;
 
+// In capture mode the bench clocks scan_clk as a copy of ring_clk, so the ring master works unchanged while every
+// clock root of the design runs on scan_clk. Set scan_follows_ring while ring_clk is low.
+bit scan_follows_ring = 1'b0;
+always @(ring_clk) scan_clk = scan_follows_ring & ring_clk;
+
+// Switches into capture mode (scan_mode 1, scan_en 0) with every clock quiet, and leaves core_clk stopped
+task automatic enter_capture_mode();
+  core_hold = 1'b1;
+  @(negedge core_clk);
+  @(negedge ring_clk);
+  #(1.0);
+  scan_follows_ring = 1'b1;
+  scan_mode = 1'b1;
+endtask
+
 task automatic wait_core(int cycles);
   repeat (cycles) @(negedge core_clk);
 endtask

@@ -755,27 +755,157 @@ module tpf_top_tb;
     check_run_end(-2);
   endtask
 
-  // SCALE changes between bands, and offsets above the peak clamp the range to 0
-  task automatic test_scale();
+  // Words that pile up in the link FIFOs while core_clk is stopped reach the lanes' queues in consecutive cycles
+  task automatic release_backlog();
+    while (!links_idle()) #(1.0);
+    #(6.0);
+    core_hold = 1'b0;
+    wait_core(100);
+  endtask
+
+  task automatic check_lane_status(int expected);
+    int tickets [LINKS];
+    for (int link = 0; link < LINKS; link++) tickets[link] = ring_post(1'b1, link, REG_LANE_STATUS, 0, 1'b0);
+    for (int link = 0; link < LINKS; link++) begin
+      ring_wait(tickets[link]);
+      check_value($sformatf("lane %0d STATUS", link), expected,
+                  ring_value.exists(tickets[link]) ? ring_value[tickets[link]] : -1);
+    end
+  endtask
+
+  // The registers of the top and of every lane. SCALE changes between three bands, and offsets above the peak
+  // clamp the range to 0. In the first band every lane's WINDOW is written with its exposure open, words pile up
+  // in each link FIFO while core_clk is stopped, two lanes lose their markers and are closed by CONTROL writes,
+  // and once the lanes are idle every counter and STATUS of every lane is read. At the end the core and the ring
+  // run on scan_clk in capture mode.
+  task automatic test_registers();
     int band [3];
     int ticket;
     int scales [3];
+    int windows [LINKS];
+    int tickets [LINKS];
     scales = '{'h0081, 'hFFFF, 'h0000};
     cal_offset_limit = 65536;
     cal_change_every = 6;
     ready_policy = READY_ALWAYS;
-    for (int b = 0; b < 3; b++) begin
-      if (scales[b] != scale_value) set_scale(scales[b]);
-      take_band(29, band[b]);
-      if (b == 0) begin
-        ticket = cal_band(29);
-        ring_sanity();
+
+    // Photons outside any exposure, at least 17 on each lane, so each drop counter carries into its second digit
+    for (int link = 0; link < LINKS; link++) begin
+      for (int i = 0; i < 17 + link; i++) send_photon(link, (i * 7) % 100, 100 + i);
+    end
+    wait_links_drained();
+
+    set_scale(scales[0]);
+    take_band(29, band[0]);
+    windows = '{33, 17, 47, 200, 5, 64, 1001, 31};
+    for (int link = 0; link < LINKS; link++) tickets[link] = ring_post(1'b0, link, REG_WINDOW, windows[link], 1'b0);
+    ring_wait(tickets[LINKS - 1]);
+    ring_settle();
+    for (int link = 0; link < LINKS; link++) begin
+      tpf_lane_model model;
+      model = lane_model[link];
+      model.window = windows[link];
+      tickets[link] = ring_post(1'b1, link, REG_WINDOW, 0, 1'b0);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      ring_wait(tickets[link]);
+      check_value($sformatf("lane %0d WINDOW", link), windows[link],
+                  ring_value.exists(tickets[link]) ? ring_value[tickets[link]] : -1);
+    end
+    check_lane_status('b00001);
+
+    // Bursts of fourteen words on every link while core_clk is stopped, with no ring write in flight
+    for (int burst = 0; burst < 6; burst++) begin
+      core_hold = 1'b1;
+      for (int link = 0; link < LINKS; link++) begin
+        for (int i = 0; i < 14; i++) begin
+          if (i == 5 && burst % 2 == 0) send_framing_error(link, 1'b1, 1'b0, stimulus.below(1 << 24));
+          else if (i == 9) send_photon(link, 80 + stimulus.below(48), stimulus.below(65536));
+          else send_photon(link, stimulus.below(PIXELS), photon_time(stimulus, 20000 + link * 3000, 8, 70));
+        end
       end
+      release_backlog();
+    end
+
+    // Then the link rate, while the offsets are written
+    ticket = cal_band(29);
+    queue_all_lanes(3, 80);
+
+    // Lanes 2 and 5 lose their markers and are flushed over the ring; a CONTROL write with bit 0 clear does not
+    ring_wait(ticket);
+    for (int link = 0; link < LINKS; link++) if (link != 2 && link != 5) send_marker(link, link);
+    wait_links_drained();
+    ring_write(2, REG_CONTROL, 'hFFFE);
+    ring_write(5, REG_CONTROL, 'h0002);
+    ring_settle();
+    ring_check("lane 2 STATUS after CONTROL with bit 0 clear", 2, REG_LANE_STATUS, 'b00001);
+    ring_check("lane 5 STATUS after CONTROL with bit 0 clear", 5, REG_LANE_STATUS, 'b00001);
+    ring_write(2, REG_CONTROL, 'h0001);
+    ring_write(5, REG_CONTROL, 'h8001);
+    foreach (tickets[i]) if (i == 2 || i == 5) begin
+      bench_exposure_open[i] = 1'b0;
+      wire_exposure_open[i] = 1'b0;
+    end
+    close_band(band[0], -1, -1, 1'b0);
+
+    // Every counter of every lane, read with core_clk stopped once the lanes are idle, and the ring's identity,
+    // write-only and unknown addresses
+    while (band_ready !== 1'b1) wait_core(4);
+    ring_settle();
+    core_hold = 1'b1;
+    for (int link = 0; link < LINKS; link++) check_lane_counters(link, link, 1'b0);
+    check_lane_status('b00100);
+    ring_sanity();
+    core_hold = 1'b0;
+    check_band(band[0]);
+
+    // A flush with the exposure closed does nothing
+    ring_write(3, REG_CONTROL, 'h0001);
+    ring_settle();
+    ring_check("lane 3 STATUS after a flush while idle", 3, REG_LANE_STATUS, 'b00100);
+
+    for (int b = 1; b < 3; b++) begin
+      set_scale(scales[b]);
+      take_band(29, band[b]);
       queue_all_lanes(3, 80 + b);
       finish_band_after(band[b], ticket);
       check_band(band[b]);
     end
     check_run_end(-2);
+
+    // Capture mode: the core and the ring run on scan_clk
+    enter_capture_mode();
+    ring_write(TOP_NODE, REG_SCALE, 'h0155);
+    ring_write(4, REG_WINDOW, 'h0999);
+    ring_settle();
+    ring_check("SCALE written in capture mode", TOP_NODE, REG_SCALE, 'h0155);
+    ring_check("lane 4 WINDOW written in capture mode", 4, REG_WINDOW, 'h0999);
+    ring_check("top STATUS in capture mode", TOP_NODE, REG_TOP_STATUS, 'b00001);
+    core_hold = 1'b0;
+  endtask
+
+  // Two writes of SCALE while core_clk is stopped: the second is an overrun, and ring_overrun is sticky until
+  // core reset
+  task automatic test_overrun();
+    core_hold = 1'b1;
+    ring_write(TOP_NODE, REG_SCALE, 'h0123);
+    ring_write(TOP_NODE, REG_SCALE, 'h0456);
+    wait_ring(4);
+    core_hold = 1'b0;
+    ring_settle();
+    ring_check("SCALE after an overrun", TOP_NODE, REG_SCALE, 'h0123);
+    ring_check("top STATUS after an overrun", TOP_NODE, REG_TOP_STATUS, 'b100001);
+
+    #(0.3);
+    core_rst_n = 1'b0;
+    #(20.0);
+    clear_lane_expectations();
+    core_rst_n = 1'b1;
+    wake_links();
+    wait_core(30);
+    ring_settle();
+    ring_check("SCALE after core reset", TOP_NODE, REG_SCALE, SCALE_DEFAULT);
+    ring_check("top STATUS after core reset", TOP_NODE, REG_TOP_STATUS, 'b000001);
   endtask
 
   // Run selection
@@ -795,7 +925,8 @@ module tpf_top_tb;
       "ring_reset": test_ring_reset();
       "rx_reset": test_rx_reset();
       "cal_write": test_cal_write();
-      "scale": test_scale();
+      "registers": test_registers();
+      "overrun": test_overrun();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);
