@@ -130,7 +130,10 @@ and the top bench (``tpf_top_tb``) select them with ``+test=``.
      - high
      - ``rx_alive`` passes into ``core_clk`` through a plain two-flop synchronizer,
        for assertion and release alike.
-     - lane bench ``rx_reset``, sign-off ``crossings``
+     - lane bench ``rx_reset``, in its first band (``rx_rst_n`` asserted in
+       mid-traffic with ``rx_clk`` and ``core_clk`` running: the accepted words are a
+       prefix of those sent, none is read again, and every result and ``STATUS``
+       carry the rx reset flag), top bench ``rx_reset``, sign-off ``crossings``
    * - S2
      - A link reset while ``rx_clk`` is stopped clears the read pointer at once and
        the synchronously reset write pointer only when ``rx_clk`` runs again. The
@@ -138,7 +141,10 @@ and the top bench (``tpf_top_tb``) select them with ``+test=``.
      - high
      - The read side is held in reset until the synchronized ``rx_alive`` shows
        that the write side has cleared its pointer.
-     - lane bench ``rx_reset``, in its run with ``rx_clk`` stopped
+     - lane bench ``rx_reset``, in its part with ``rx_clk`` stopped across a
+       ``band_start``: ``rx_rst_n`` pulses low and high while ``rx_clk`` is stopped,
+       the next band starts, and only then does ``rx_clk`` run; no old word or
+       marker enters the new band
    * - S3
      - The ``res_`` and ``band_`` budgets of 300 and 340 ps state no clock
        reference, while the insertion to the port registers is nearly the full
@@ -166,4 +172,7 @@ and the top bench (``tpf_top_tb``) select them with ``+test=``.
      - A calibration write is accepted at any time and stalls the result pipeline
        for one cycle. Results that read their offset after the commit use the new
        word.
-     - top bench ``cal_write``
+     - top bench ``cal_write``: band 20's words are committed while its exposure
+       is open, band 21's words while band 20's results pass the calibration
+       stage, and four of band 20's words are rewritten while the second band 20
+       is open, whose results then use the new offsets
