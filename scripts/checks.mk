@@ -14,6 +14,8 @@ LANE_DEF ?= $(LANE_RESULTS)/placed.def
 LANE_START_DEF ?= $(LANE_RESULTS)/2_floorplan.def
 LANE_ROUTED_DEF ?= $(LANE_RESULTS)/6_final.def
 TOP_ROUTED_DEF ?= $(TOP_RESULTS)/6_final.def
+LANE_CTS_DEF ?= $(LANE_RESULTS)/4_cts.def
+TOP_CTS_DEF ?= $(TOP_RESULTS)/4_1_cts.def
 TOP_DEF ?= $(TOP_RESULTS)/placed.def
 LANE_LEF ?= build/tpf_lane/views/tpf_lane.lef
 LANE_FLOW_CONFIG ?= flow/tpf_lane/config.mk
@@ -25,8 +27,10 @@ LANE_SDC ?= constraints/tpf_lane/lane.sdc
 # The top's trunk and H-tree run on a wide M6 and M7 rule, far less resistive than the flow's default clock wire
 TOP_CLOCK_WIRE_LAYER ?= M6
 
-# Netlists and parasitics for the clock check. Left empty, they are written from the placed DEFs, with wire
-# parasitics estimated from placement.
+# Netlists and parasitics for the clock check. Left empty, they are written from the DEFs with the clock trees,
+# with wire parasitics estimated from placement.
+CLOCK_LANE_DEF ?= $(LANE_CTS_DEF)
+CLOCK_TOP_DEF ?= $(TOP_CTS_DEF)
 LANE_NETLIST ?=
 TOP_NETLIST ?=
 LANE_SPEF ?=
@@ -34,6 +38,10 @@ TOP_SPEF ?=
 
 run_openroad = $(CHECK_OPENROAD) -no_init -no_splash -exit
 check_log = $(CHECK_WORK)/logs
+
+.PHONY: checks-lane checks-top
+checks-lane: check-floorplan-lane check-routing-lane check-scan-lane check-slvt-lane check-flow-end-lane
+checks-top: check-floorplan-top check-routing-top check-scan-top check-slvt-top check-flow-end-top
 
 .PHONY: check-floorplan-lane check-floorplan-top check-routing-lane check-routing-top check-scan-lane check-scan-top \
 	check-slvt-lane check-slvt-top check-flow-end-lane check-flow-end-top check-clocks check-clocks-ss check-clocks-ff \
@@ -93,12 +101,12 @@ check-flow-end-top:
 
 # Clock check inputs
 ifeq ($(strip $(LANE_NETLIST)$(LANE_SPEF)),)
-CLOCK_LANE_NETLIST := $(CHECK_WORK)/tpf_lane/placed.v
-CLOCK_LANE_SPEF := $(CHECK_WORK)/tpf_lane/placed.spef
+CLOCK_LANE_NETLIST := $(CHECK_WORK)/tpf_lane/clock_tree.v
+CLOCK_LANE_SPEF := $(CHECK_WORK)/tpf_lane/clock_tree.spef
 CLOCK_ESTIMATED := 1
-$(CLOCK_LANE_SPEF): $(LANE_DEF)
+$(CLOCK_LANE_SPEF): $(CLOCK_LANE_DEF)
 	$(call run_check,parasitics_lane,PARASITICS_NAME=parasitics_lane PARASITICS_SDC=$(LANE_SDC) \
-		PARASITICS_DEF=$(LANE_DEF) PARASITICS_SPEF=$(CLOCK_LANE_SPEF) \
+		PARASITICS_DEF=$(CLOCK_LANE_DEF) PARASITICS_SPEF=$(CLOCK_LANE_SPEF) \
 		PARASITICS_NETLIST=$(CLOCK_LANE_NETLIST) $(run_openroad) scripts/estimate_parasitics.tcl)
 else
 CLOCK_LANE_NETLIST := $(LANE_NETLIST)
@@ -106,12 +114,12 @@ CLOCK_LANE_SPEF := $(LANE_SPEF)
 given_inputs += $(LANE_NETLIST) $(LANE_SPEF)
 endif
 ifeq ($(strip $(TOP_NETLIST)$(TOP_SPEF)),)
-CLOCK_TOP_NETLIST := $(CHECK_WORK)/tpf_top/placed.v
-CLOCK_TOP_SPEF := $(CHECK_WORK)/tpf_top/placed.spef
+CLOCK_TOP_NETLIST := $(CHECK_WORK)/tpf_top/clock_tree.v
+CLOCK_TOP_SPEF := $(CHECK_WORK)/tpf_top/clock_tree.spef
 CLOCK_ESTIMATED := 1
-$(CLOCK_TOP_SPEF): $(TOP_DEF) $(LANE_LEF)
+$(CLOCK_TOP_SPEF): $(CLOCK_TOP_DEF) $(LANE_LEF)
 	$(call run_check,parasitics_top,PARASITICS_NAME=parasitics_top PARASITICS_SDC=$(CLOCK_SDC) \
-		CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) PARASITICS_DEF=$(TOP_DEF) PARASITICS_SPEF=$(CLOCK_TOP_SPEF) \
+		CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) PARASITICS_DEF=$(CLOCK_TOP_DEF) PARASITICS_SPEF=$(CLOCK_TOP_SPEF) \
 		LANE_LEF=$(LANE_LEF) \
 		PARASITICS_NETLIST=$(CLOCK_TOP_NETLIST) $(run_openroad) scripts/estimate_parasitics.tcl)
 else
@@ -132,11 +140,19 @@ check-clocks-ff: $(CLOCK_LANE_SPEF) $(CLOCK_TOP_SPEF) $(given_inputs)
 
 check-clocks: check-clocks-ss check-clocks-ff
 
+# The same check on the routed levels with their extracted parasitics
+.PHONY: check-clocks-routed
+check-clocks-routed:
+	$(MAKE) --no-print-directory -f scripts/checks.mk check-clocks CHECK_WORK=$(CHECK_WORK)/routed \
+		LANE_NETLIST=$(LANE_RESULTS)/6_final.v LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+		TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef
+
 # Every check must fail on its own bad input, for the reason that the input was made to show
-check-bad-inputs: $(LANE_DEF) $(LANE_ROUTED_DEF) $(LANE_LEF) $(TOP_DEF)
-	LANE_DEF=$(LANE_DEF) LANE_ROUTED_DEF=$(LANE_ROUTED_DEF) LANE_LEF=$(LANE_LEF) TOP_DEF=$(TOP_DEF) \
-		CASES_WORK=$(CHECK_WORK)/cases bash tests/cases/run_cases.sh
+check-bad-inputs: $(LANE_DEF) $(LANE_ROUTED_DEF) $(LANE_CTS_DEF) $(LANE_LEF) $(TOP_DEF) $(TOP_CTS_DEF)
+	LANE_DEF=$(LANE_DEF) LANE_ROUTED_DEF=$(LANE_ROUTED_DEF) LANE_CTS_DEF=$(LANE_CTS_DEF) LANE_LEF=$(LANE_LEF) \
+		TOP_DEF=$(TOP_DEF) TOP_CTS_DEF=$(TOP_CTS_DEF) CASES_WORK=$(CHECK_WORK)/cases bash tests/cases/run_cases.sh
 
 # Layouts, netlists and parasitics are made by the flows, never here: a missing one stops the check that needs it
-$(sort $(LANE_DEF) $(LANE_ROUTED_DEF) $(LANE_LEF) $(TOP_DEF) $(given_inputs)):
+$(sort $(LANE_DEF) $(LANE_ROUTED_DEF) $(LANE_CTS_DEF) $(LANE_LEF) $(TOP_DEF) $(TOP_CTS_DEF) $(CLOCK_LANE_DEF) \
+	$(CLOCK_TOP_DEF) $(given_inputs)):
 	@echo "CHECK inputs FAIL: no file $@, which the flow builds"; exit 1

@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
-# Makes the bad inputs of the checks from the build's placed and routed lane, its abstract and the placed top:
-#   LANE_DEF=... LANE_ROUTED_DEF=... LANE_LEF=... TOP_DEF=... OUT=folder bash tests/cases/make_cases.sh [CASE...]
+# Makes the bad inputs of the checks from the build's lane and top layouts and the lane abstract:
+#   LANE_DEF=... LANE_ROUTED_DEF=... LANE_LEF=... TOP_DEF=... TOP_CTS_DEF=... OUT=folder \
+#   bash tests/cases/make_cases.sh [CASE...]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 : "${LANE_DEF:?the placed lane}" "${LANE_ROUTED_DEF:?the routed lane}" "${LANE_LEF:?the lane abstract}" \
-    "${TOP_DEF:?the placed top}"
+    "${TOP_DEF:?the placed top}" "${TOP_CTS_DEF:?the top with its clock tree}"
 out=${OUT:?the folder for the bad inputs}
 mkdir -p "$out"
-export OUT=$out LANE_DEF LANE_ROUTED_DEF LANE_LEF TOP_DEF
+export OUT=$out LANE_DEF LANE_ROUTED_DEF LANE_LEF TOP_DEF TOP_CTS_DEF
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
     cases=(floorplan_lane_list_sram_turned scan_lane_ends_on_synchronizer slvt_lane_mostly_slvt

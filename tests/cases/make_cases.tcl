@@ -247,7 +247,7 @@ switch $::env(CASE) {
     }
 
     clocks_late_lane7 {
-        set block [load $::env(TOP_DEF)]
+        set block [load $::env(TOP_CTS_DEF)]
         set lane [lindex [lanes_by_x $block] end]
         set pin [$lane findITerm core_clk]
         set net [$pin getNet]

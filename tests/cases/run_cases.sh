@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Makes each check's bad input from the build's layouts, runs the check on it and requires it to fail for the
 # reason that the input was made to show. CASES names the cases; by default every one but the clock case,
-# whose flat timing takes about a quarter of an hour.
+# whose flat timing takes about a quarter of an hour. The clock case is made from the layouts with their clock
+# trees, because the placed ones have none.
 set -u
 cd "$(dirname "$0")/../.."
 : "${LANE_DEF:?the placed lane}" "${LANE_ROUTED_DEF:?the routed lane}" "${LANE_LEF:?the lane abstract}" \
-    "${TOP_DEF:?the placed top}"
+    "${TOP_DEF:?the placed top}" "${LANE_CTS_DEF:?the lane with its clock tree}" "${TOP_CTS_DEF:?the top with its clock tree}"
 work=${CASES_WORK:-build/checks/cases}
 cases=$work/inputs
 rm -rf "$work"
@@ -15,8 +16,8 @@ selected=${CASES:-floorplan_lane_list_sram_turned scan_lane_ends_on_synchronizer
 # Cases made from the layouts; the flow-end case reads the reports under tests/cases/flow_end
 made=$(echo "$selected" | tr ' ' '\n' | grep -v '^flow_end_' | tr '\n' ' ')
 if [ -n "${made// /}" ]; then
-    LANE_DEF=$LANE_DEF LANE_ROUTED_DEF=$LANE_ROUTED_DEF LANE_LEF=$LANE_LEF TOP_DEF=$TOP_DEF OUT=$cases \
-        bash tests/cases/make_cases.sh $made
+    LANE_DEF=$LANE_DEF LANE_ROUTED_DEF=$LANE_ROUTED_DEF LANE_LEF=$LANE_LEF TOP_DEF=$TOP_DEF TOP_CTS_DEF=$TOP_CTS_DEF \
+        OUT=$cases bash tests/cases/make_cases.sh $made
 fi
 
 failures=0
@@ -66,7 +67,7 @@ expect flow_end_negative_slack tests/cases/flow_end check-flow-end-lane \
     LANE_DRC_REPORT=tests/cases/flow_end/drc.rpt PENDING=tests/cases/flow_end/pending
 expect clocks_late_lane7 $cases/clocks_late_lane7.def check-clocks-ss \
     "spread between lane pins, u_lane[0-6] to u_lane7 [0-9.]+ outside" \
-    TOP_DEF=$cases/clocks_late_lane7.def LANE_DEF=$LANE_DEF LANE_LEF=$LANE_LEF
+    CLOCK_TOP_DEF=$cases/clocks_late_lane7.def CLOCK_LANE_DEF=$LANE_CTS_DEF LANE_LEF=$LANE_LEF
 
 echo "$passes passed, $failures failed"
 [ "$failures" -eq 0 ]
