@@ -63,3 +63,13 @@ define timing_view
 		VIEW_CORNER=$(2) VIEW_SDC=$(3) VIEW_DIR=$(4) \
 		$(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/common/views.tcl' > $(4)/$(1)_$(2).log 2>&1
 endef
+
+# ECO on a routed level, then the flow's finish step again from the repaired database; $(2) and $(3) are the
+# setup and hold margins of the repair in ps
+define eco
+	bash -c '. $(call level_objects,$(1))/vars.sh && ECO_SDC=$$SDC_FILE ECO_SETUP_MARGIN=$(2) ECO_HOLD_MARGIN=$(3) \
+		$(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/common/eco.tcl' > $(call level_logs,$(1))/eco.log 2>&1 \
+		|| (tail -20 $(call level_logs,$(1))/eco.log; exit 1)
+	grep '^eco:\|^worst slack\|^tns' $(call level_logs,$(1))/eco.log
+	$(call orfs,$(1)) do-6_final.sdc do-6_report do-gds
+endef
