@@ -252,6 +252,13 @@ module tpf_top_band_buffer (
 
     wire [64:0] head = queue[queue_read*65 +: 65];
 
+    // Both next counts are formed ahead of res_ready, which then only selects one, so that the port's 300 ps
+    // budget is not spent on the adders.
+    wire [2:0] outstanding_held = outstanding + {2'd0, issue};
+    wire [2:0] outstanding_popped = outstanding_held - 3'd1;
+    wire [2:0] queue_count_held = queue_count + {2'd0, data_valid};
+    wire [2:0] queue_count_popped = queue_count_held - 3'd1;
+
     always @(posedge clk) begin
         if (reset) begin
             outstanding <= 3'd0;
@@ -263,9 +270,9 @@ module tpf_top_band_buffer (
             res_last <= 1'b0;
             done <= 1'b0;
         end else begin
-            outstanding <= outstanding + {2'd0, issue} - {2'd0, pop};
-            queue_count <= queue_count + {2'd0, data_valid} - {2'd0, pop};
-            queue_any <= (queue_count + {2'd0, data_valid} - {2'd0, pop}) != 3'd0;
+            outstanding <= pop ? outstanding_popped : outstanding_held;
+            queue_count <= pop ? queue_count_popped : queue_count_held;
+            queue_any <= pop ? (queue_count_popped != 3'd0) : (queue_count_held != 3'd0);
             if (data_valid) begin
                 queue_write <= queue_write + 2'd1;
             end
