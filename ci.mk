@@ -48,6 +48,7 @@ ci-layout-top: ci-layout-lane
 	$(MAKE) grt-top
 	$(MAKE) route-top
 	$(MAKE) finish-top
+	$(MAKE) eco-top
 	$(MAKE) report-final-top
 	tclsh scripts/check_flow_end.tcl top $(BUILD_ROOT)/tpf_top $(TOP_DRC) signoff/pending
 

@@ -19,7 +19,9 @@ export SYNTH_KEEP_MODULES = tpf_sram_256x256 tpf_sram_256x128 tpf_clock_gate tpf
 # cell that the wrapper instantiates and for the ports' driving cell, and is barred otherwise.
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+# The kit's full adder is barred as well: at SS each one took 50 to 66 ps on the range multiplier's and the
+# result counters' paths, which missed by up to 24 ps with three in a row.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R FAx1_ASAP7*
 
 # Lanes, hardened once, and the SRAMs
 # The abstract is a run-time copy of the lane's, made by lane_abstract.tcl, with its obstructions held to its
@@ -102,7 +104,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 
 # Timing repair, hold at both corners
-export HOLD_SLACK_MARGIN = 5
+# Hold keeps 15 ps in hand, because the routed top read hold up to 8 ps worse than the repair saw at global route.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

@@ -107,7 +107,7 @@ foreach entry $::tpf_sram_clock_pins {
     }
     set tap [lindex $best 1]
     set tap_net [[$tap findITerm Y] getNet]
-    set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clk_sram_$index]
+    set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clk_sram_buffer_$index]
     set sram_net [odb::dbNet_create $block clk_sram_$index]
     $sram_net setSigType CLOCK
     [$sram_buffer findITerm A] connect $tap_net

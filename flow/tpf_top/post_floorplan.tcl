@@ -1,4 +1,4 @@
-# After the floorplan: scan flops and the relay fences
+# After the floorplan: scan flops, the relay fences and the port fence
 
 source $::env(FLOW_COMMON)/scan_swap.tcl
 
@@ -6,3 +6,4 @@ source $::env(FLOW_COMMON)/scan_swap.tcl
 read_sdc $::env(TPF_SDC)
 
 source $::env(TOP_FLOW_DIR)/relay_fences.tcl
+source $::env(TOP_FLOW_DIR)/port_fences.tcl
