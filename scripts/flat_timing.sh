@@ -51,7 +51,7 @@ run_session() {
         shown && !/^(\[(INFO|WARNING)|Warning|read [^ ]+ generated-by)/' "$work/$name.log" > "$work/$name.rpt"
     echo "$corner $mode $status $seconds" >> "$work/sessions.txt"
     grep -m1 '^FLAT ' "$work/$name.rpt" ||
-        echo "FLAT $corner $mode FAIL: no verdict (exit $status), see $work/$name.log"
+        echo "FLAT $corner $mode FAIL: no verdict (exit $status), see $work/$name.log" | tee -a "$work/$name.rpt"
     echo "  $seconds s"
 }
 
@@ -63,13 +63,12 @@ sections() {
 }
 
 summary() {
-    local out=$work/summary.txt problems=() corner mode status seconds name verdict section
+    local out=$work/summary.txt problems=() failed=() corner mode status seconds name verdict section
     {
         echo "Flat timing of tpf_top with its eight tpf_lane copies"
         echo "timer: ${FLAT_TIMER%% *}, $(date -u '+%Y-%m-%d %H:%M UTC')"
-        for file in "$FLAT_TOP_NETLIST" "$FLAT_TOP_SPEF" "$FLAT_LANE_NETLIST" "$FLAT_LANE_SPEF"; do
-            echo "input: $file, $(date -u -r "$file" '+written %Y-%m-%d %H:%M:%S UTC' 2>/dev/null || echo missing)"
-        done
+        if [ -f "$work/inputs.txt" ]; then cat "$work/inputs.txt"; else inputs; fi
+        echo "timed from copies in $work/inputs"
         echo
         echo "Sessions"
         printf '%-7s %-6s %-8s %8s\n' corner mode verdict "run time"
@@ -84,7 +83,8 @@ summary() {
         if [ -n "${status:-}" ] && [ "$status" = 0 ] && grep -q "^FLAT $corner $mode PASS" "$work/$name.rpt"; then
             verdict=PASS
         else
-            problems+=("$(grep -m1 '^FLAT ' "$work/$name.rpt" 2>/dev/null || echo "$corner $mode: no report")")
+            grep -q '^FLAT ' "$work/$name.rpt" 2>/dev/null || problems+=("$corner $mode: no verdict")
+            failed+=("$corner $mode")
         fi
         while read -r section; do
             grep -qx "== $section" "$work/$name.rpt" 2>/dev/null || problems+=("$corner $mode: no $section section")
@@ -147,18 +147,60 @@ summary() {
         echo
     } >> "$out"
 
-    if [ ${#problems[@]} -eq 0 ]; then
+    if [ ${#failed[@]} -eq 0 ] && [ ${#problems[@]} -eq 0 ]; then
         echo "FLAT TIMING PASS" >> "$out"
     else
-        printf 'FLAT TIMING FAIL: %s\n' "$(IFS=';'; echo "${problems[*]}" | sed 's/;/; /g')" >> "$out"
+        {
+            for problem in "${problems[@]}"; do echo "problem: $problem"; done
+            printf 'FLAT TIMING FAIL: %s of %s sessions fail (%s)\n' "${#failed[@]}" "$(echo $sessions | wc -w)" \
+                "$(printf '%s, ' "${failed[@]}" | sed 's/, $//')"
+        } >> "$out"
     fi
     cat "$out"
-    [ ${#problems[@]} -eq 0 ]
+    [ ${#failed[@]} -eq 0 ] && [ ${#problems[@]} -eq 0 ]
+}
+
+# Names and write times of the netlists and parasitics
+inputs() {
+    local file
+    for file in "$FLAT_TOP_NETLIST" "$FLAT_TOP_SPEF" "$FLAT_LANE_NETLIST" "$FLAT_LANE_SPEF"; do
+        echo "input: $file, $(date -u -r "$file" '+written %Y-%m-%d %H:%M:%S UTC' 2>/dev/null || echo missing)"
+    done
+}
+
+# The sessions time copies of the netlists and parasitics, because a flow that rewrites a level while they run
+# would leave them timing different layouts. The flow writes a level's netlist before its parasitics, so
+# parasitics older than their netlist, or a file that changes while it is copied, stop the run.
+snapshot() {
+    local name file level netlist spef
+    mkdir -p "$work/inputs"
+    inputs > "$work/inputs.txt"
+    for level in TOP LANE; do
+        netlist=FLAT_${level}_NETLIST
+        spef=FLAT_${level}_SPEF
+        if [ -r "${!netlist}" ] && [ -r "${!spef}" ] && [ "${!spef}" -ot "${!netlist}" ]; then
+            echo "FLAT TIMING FAIL: ${!spef} is older than ${!netlist}, so a flow is rewriting them"
+            exit 1
+        fi
+    done
+    local copies=()
+    for name in FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_LANE_NETLIST FLAT_LANE_SPEF; do
+        file=${!name}
+        [ -r "$file" ] || continue
+        copies+=("$name=$work/inputs/$(echo "${name#FLAT_}" | tr 'A-Z' 'a-z').${file##*.}")
+        cp -p "$file" "${copies[-1]#*=}"
+    done
+    if ! inputs | cmp -s - "$work/inputs.txt"; then
+        echo "FLAT TIMING FAIL: an input was rewritten while it was copied"
+        exit 1
+    fi
+    for name in "${copies[@]}"; do export "${name?}"; done
 }
 
 full_run() {
     mkdir -p "$work"
     rm -f "$work/sessions.txt"
+    snapshot
     for entry in $sessions; do
         run_session "${entry%%:*}" "${entry##*:}"
     done
@@ -175,6 +217,7 @@ bad_run() {
     FLOP=$flop awk 'index($0, ENVIRON["FLOP"]) { count += sub(/\.CLK\([^)]*\)/, ".CLK()") } { print }
         END { exit count == 1 ? 0 : 1 }' "$FLAT_LANE_NETLIST" > "$bad/tpf_lane_cut.v" || {
         echo "FLAT TIMING FAIL: cannot cut the clock of $flop in $FLAT_LANE_NETLIST"; return 1; }
+    touch -r "$FLAT_LANE_NETLIST" "$bad/tpf_lane_cut.v"
 
     echo "case: capture flop clock cut in $bad/tpf_lane_cut.v"
     if FLAT_WORK=$bad/cut FLAT_SESSIONS=SS:func FLAT_LANE_NETLIST=$bad/tpf_lane_cut.v bash "$self" > "$bad/cut.txt" 2>&1; then

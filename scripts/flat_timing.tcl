@@ -329,9 +329,8 @@ proc run_session {} {
                             lappend capture($lane,slack_$kind) [get_property $end slack]
                             continue
                         }
-                        set points [get_property $end points]
-                        set data [expr {[get_property [lindex $points end] arrival]
-                                        - [get_property [lindex $points 0] arrival]}]
+                        set start [[$end path] start_path]
+                        set data [sta::time_sta_ui [expr {[$end data_arrival_time] - [$start arrival]}]]
                         set clock [sta::time_sta_ui [$end target_clk_delay]]
                         lappend capture($lane,clock) $clock
                         lappend capture($lane,offset_$kind) [expr {$clock - $data}]
