@@ -210,8 +210,14 @@ proc run_clock_check {} {
     table_head "Clock targets at $corner (ps)"
     foreach row $lane_rows {
         lassign $row lane - pin_latency lane_low lane_high rx_high capture_skew flops
-        judged_row "$lane core_clk pin insertion" $pin_latency "" $targets::lane_pin_insertion_max_ps %.1f
-        judged_row "$lane core_clk skew inside" [expr {$lane_high - $lane_low}] "" $targets::lane_skew_max_ps %.1f
+        # The lane pin and in-lane skew figures are budgets at SS, so FF only shows them
+        if {$corner eq "SS"} {
+            judged_row "$lane core_clk pin insertion" $pin_latency "" $targets::lane_pin_insertion_max_ps %.1f
+            judged_row "$lane core_clk skew inside" [expr {$lane_high - $lane_low}] "" $targets::lane_skew_max_ps %.1f
+        } else {
+            table_row "$lane core_clk pin insertion" [format %.1f $pin_latency] "SS budget" ""
+            table_row "$lane core_clk skew inside" [format %.1f [expr {$lane_high - $lane_low}]] "SS budget" ""
+        }
         judged_row "$lane rx_clk insertion" $rx_high "" $targets::rx_insertion_max_ps %.1f
         judged_row "$lane capture data-to-clock skew" $capture_skew "" $targets::rx_capture_skew_max_ps %.1f
         judged_row "$lane capture flops" $flops $targets::capture_flops $targets::capture_flops %d
