@@ -84,7 +84,7 @@ reason = "rx_alive, a level that rises only after rx_clk has cleared the write p
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.snapshot_acknowledge", "u_registers.write_acknowledge", "u_ring_node.overrun_toggle", "u_ring_node.snapshot_request", "u_ring_node.write_request"]
+from = ["u_registers.snapshot_acknowledge", "u_registers.write_acknowledge", "u_registers.overrun_acknowledge", "u_ring_node.overrun_toggle", "u_ring_node.snapshot_request", "u_ring_node.write_request"]
 reason = "toggle handshakes of the ring node, each toggle through a two-flop synchronizer"
 
 [[crossing]]

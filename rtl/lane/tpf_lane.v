@@ -523,6 +523,7 @@ module tpf_lane #(
     wire [15:0]  write_value;
     wire         write_acknowledge;
     wire         overrun_toggle;
+    wire         overrun_acknowledge;
     wire         snapshot_request;
     wire         snapshot_acknowledge;
     wire [175:0] snapshot;
@@ -536,6 +537,7 @@ module tpf_lane #(
         .write_value          (write_value),
         .write_acknowledge    (write_acknowledge),
         .overrun_toggle       (overrun_toggle),
+        .overrun_acknowledge  (overrun_acknowledge),
         .snapshot_request     (snapshot_request),
         .snapshot_acknowledge (snapshot_acknowledge),
         .snapshot             (snapshot),
@@ -566,6 +568,7 @@ module tpf_lane #(
         .write_value          (write_value),
         .write_acknowledge    (write_acknowledge),
         .overrun_toggle       (overrun_toggle),
+        .overrun_acknowledge  (overrun_acknowledge),
         .snapshot_request     (snapshot_request),
         .snapshot_acknowledge (snapshot_acknowledge),
         .snapshot             (snapshot)

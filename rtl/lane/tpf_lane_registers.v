@@ -10,6 +10,7 @@ module tpf_lane_registers (
     input  wire [15:0]  write_value,
     output reg          write_acknowledge,
     input  wire         overrun_toggle,
+    output reg          overrun_acknowledge,
 
     // snapshot for ring reads
     input  wire         snapshot_request,
@@ -33,7 +34,6 @@ module tpf_lane_registers (
     wire write_request_core;
     wire overrun_core;
     wire snapshot_request_core;
-    reg  overrun_seen;
 
     tpf_sync2 #(.WIDTH(3)) u_request_sync (
         .clk      (clk),
@@ -59,10 +59,10 @@ module tpf_lane_registers (
 
     // overrun, sticky until core reset
     always @(posedge clk) begin
-        overrun_seen <= overrun_core;
+        overrun_acknowledge <= overrun_core;
         if (reset)
             ring_overrun <= 1'b0;
-        else if (overrun_core != overrun_seen)
+        else if (overrun_core != overrun_acknowledge)
             ring_overrun <= 1'b1;
     end
 

@@ -16,6 +16,7 @@ module tpf_ring_node (
     output reg  [15:0]  write_value,
     input  wire         write_acknowledge,
     output reg          overrun_toggle,
+    input  wire         overrun_acknowledge,
 
     // snapshot of the core values
     output reg          snapshot_request,
@@ -25,6 +26,7 @@ module tpf_ring_node (
 
     wire         write_acknowledge_ring;
     wire         snapshot_acknowledge_ring;
+    wire         overrun_acknowledge_ring;
     reg  [175:0] shadow;
     reg  [1:0]   byte_index;
     reg          frame_read;
@@ -34,10 +36,10 @@ module tpf_ring_node (
     reg  [15:0]  read_value;
     reg  [15:0]  register_value;
 
-    tpf_sync2 #(.WIDTH(2)) u_acknowledge_sync (
+    tpf_sync2 #(.WIDTH(3)) u_acknowledge_sync (
         .clk      (clk),
-        .data_in  ({write_acknowledge, snapshot_acknowledge}),
-        .data_out ({write_acknowledge_ring, snapshot_acknowledge_ring})
+        .data_in  ({write_acknowledge, snapshot_acknowledge, overrun_acknowledge}),
+        .data_out ({write_acknowledge_ring, snapshot_acknowledge_ring, overrun_acknowledge_ring})
     );
 
     // register map
@@ -105,6 +107,10 @@ module tpf_ring_node (
 
     // writes to the core, dropped while the previous one is outstanding
     wire write_outstanding = write_request != write_acknowledge_ring;
+
+    // An overrun toggles only once the core has seen the last one, so that any number of overruns while the core
+    // is slow or stopped leaves ring_overrun set, and never an even count that cancels out.
+    wire overrun_pending = overrun_toggle != overrun_acknowledge_ring;
     wire write_here = frame & (byte_index == 2'd3) & ~frame_read & frame_mine
                     & ((frame_address == 8'h01) | (frame_address == 8'h02));
 
@@ -116,7 +122,8 @@ module tpf_ring_node (
             overrun_toggle <= 1'b0;
         end else if (write_here) begin
             if (write_outstanding) begin
-                overrun_toggle <= ~overrun_toggle;
+                if (!overrun_pending)
+                    overrun_toggle <= ~overrun_toggle;
             end else begin
                 write_request <= ~write_request;
                 write_address <= frame_address;
