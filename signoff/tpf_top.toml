@@ -43,3 +43,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after the floorplan, four per lane and four in the top"
+
+# Scan lockup latches, placed where a chain passes between clock roots
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the last bit of a chain segment for half a scan_clk period where the chain crosses clock roots"

@@ -536,6 +536,7 @@ module tpf_top (
         .clk                  (ring_clock),
         .reset                (ring_reset),
         .scan_enable          (scan_en),
+        .core_reset           (core_reset),
         .ring_in_data         (ring_in_data),
         .ring_in_frame        (ring_in_frame),
         .node_data            (chain_data[7:0]),

@@ -7,6 +7,7 @@ module tpf_top_ring_node (
     input  wire         clk,
     input  wire         reset,
     input  wire         scan_enable,
+    input  wire         core_reset,
 
     input  wire [7:0]   ring_in_data,
     input  wire         ring_in_frame,
@@ -34,13 +35,14 @@ module tpf_top_ring_node (
 
     wire write_acknowledge_sync;
     wire snapshot_acknowledge_sync;
+    wire core_reset_sync;
 
     tpf_sync2 #(
-        .WIDTH (2)
+        .WIDTH (3)
     ) u_sync (
         .clk      (clk),
-        .data_in  ({snapshot_acknowledge, write_acknowledge}),
-        .data_out ({snapshot_acknowledge_sync, write_acknowledge_sync})
+        .data_in  ({core_reset, snapshot_acknowledge, write_acknowledge}),
+        .data_out ({core_reset_sync, snapshot_acknowledge_sync, write_acknowledge_sync})
     );
 
     // frame decode
@@ -144,7 +146,10 @@ module tpf_top_ring_node (
             write_request <= 1'b0;
             overrun <= 1'b0;
         end else begin
-            if (write_any & busy) begin
+            // overrun is sticky until a core reset, which reaches the ring side through the synchronizer
+            if (core_reset_sync) begin
+                overrun <= 1'b0;
+            end else if (write_any & busy) begin
                 overrun <= 1'b1;
             end
             if ((write_scale | write_commit) & ~busy) begin
