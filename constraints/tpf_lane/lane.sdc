@@ -108,7 +108,7 @@ set_false_path -hold -from $ring_held -to [get_clocks core_clk]
 # Register ring, core_clk to ring_clk
 # The acknowledges are toggles into a two-flop synchronizer. The snapshot is held from the acknowledge toggle until
 # the next request, and the ring side copies it only after the acknowledge has passed its synchronizer.
-set core_toggles [get_pins {u_registers.write_acknowledge*/CLK u_registers.snapshot_acknowledge*/CLK}]
+set core_toggles [get_pins {u_registers.write_acknowledge*/CLK u_registers.snapshot_acknowledge*/CLK u_registers.overrun_acknowledge*/CLK}]
 set_max_delay 680 -ignore_clock_latency -from $core_toggles -to [get_pins {u_ring_node.u_acknowledge_sync/stage1*/D}]
 set_false_path -hold -from $core_toggles -to [get_pins {u_ring_node.u_acknowledge_sync/stage1*/D}]
 set_max_delay 680 -ignore_clock_latency -from [get_pins {u_registers.snapshot*/CLK}] -to [get_pins {u_ring_node.shadow*/D}]

@@ -2,8 +2,9 @@
 #
 # The caller sets scan_chain_count, scan_main_clock (the clock root that fills every chain) and scan_lead_clocks
 # (roots that head the last chain, in order). Each chain is balanced in length. A chain that passes from one root to
-# another gets a lockup latch, clocked by the root it leaves, and falling-edge flops lead their root's segment so
-# that no bit is lost at the edge change. Chains run scan_in[k] to scan_out[k], or from bit scan_port_offset on
+# another gets a lockup latch, clocked by the root it leaves. Falling-edge flops close their root's segment, where
+# each is a half stage between rising ones and no bit is lost, so that no chain starts on one: scan_in would
+# then have half a scan_clk period, less than its 4.5 ns budget leaves. Chains run scan_in[k] to scan_out[k], or from bit scan_port_offset on
 # where the caller sets it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,7 +28,7 @@ proc serpentine {names band_width} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
-# Scan flops of one clock, falling-edge ones first
+# Scan flops of one clock, falling-edge and rising-edge ones apart
 proc flops_of {clock} {
     set falling {}
     set rising {}
@@ -69,7 +70,7 @@ set segments {}
 set total 0
 foreach clock [concat $scan_lead_clocks [list $scan_main_clock]] {
     lassign [flops_of $clock] falling rising
-    dict set segments $clock [concat [serpentine $falling 10.0] [serpentine $rising 10.0]]
+    dict set segments $clock [concat [serpentine $rising 10.0] [serpentine $falling 10.0]]
     incr total [llength [dict get $segments $clock]]
 }
 set scanned 0
