@@ -864,10 +864,21 @@ module tpf_top_tb;
     ring_settle();
     ring_check("lane 3 STATUS after a flush while idle", 3, REG_LANE_STATUS, 'b00100);
 
+    // In the second band lane 6 leaves every fifth pixel empty and lane 7 gives each pixel one or two photons
     for (int b = 1; b < 3; b++) begin
       set_scale(scales[b]);
       take_band(29, band[b]);
-      queue_all_lanes(3, 80 + b);
+      if (b == 1) begin
+        for (int link = 0; link < LINKS - 2; link++) queue_spread_band(link, stimulus, 3, 81, 60);
+        for (int round = 0; round < 3; round++) begin
+          for (int pixel = 0; pixel < PIXELS; pixel++) begin
+            if (pixel % 5 != 0) send_photon(6, pixel, photon_time(stimulus, 30000 + pixel * 97, 8, 60));
+            if (round <= pixel % 2) send_photon(7, pixel, stimulus.below(65536));
+          end
+        end
+      end else begin
+        queue_all_lanes(3, 80 + b);
+      end
       finish_band_after(band[b], ticket);
       check_band(band[b]);
     end
