@@ -91,3 +91,10 @@ routed-image-lane:
 
 clean-lane:
 	rm -rf $(call level_work,tpf_lane)
+
+# Small copies of the layout pictures for runs/, with 64 colours
+.PHONY: pictures
+pictures: routed-image-lane routed-image-top image-top
+	convert $(call level_work,tpf_lane)/routed.png -resize 700x -colors 64 runs/lane_routed.png
+	convert $(call level_work,tpf_top)/routed.png -resize 1600x -colors 64 runs/top_routed.png
+	convert $(call level_work,tpf_top)/placed.png -resize 1600x -colors 64 runs/top_placed.png

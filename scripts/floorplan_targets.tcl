@@ -21,8 +21,8 @@ namespace eval targets {
     # Back-to-back pairs stand closer than this, so that no row fits between them
     variable sram_pair_gap_max_um 2.0
     variable lane_srams {fakeram_256x128 2 fakeram_256x64 3 fakeram7_128x64 1}
-    # Queue SRAMs from west to east: the pair back to back, the third facing the middle alley
-    variable queue_orientations {R0 MY R0}
+    # Queue SRAMs from west to east: the pair back to back, the third with its pins to the east
+    variable queue_orientations {R0 MY MY}
     variable top_srams {fakeram7_256x256 5 fakeram_256x128 4}
 
     # Capture flops of the link, in a fence at the rx_ pins
