@@ -65,11 +65,18 @@ define timing_view
 endef
 
 # ECO on a routed level, then the flow's finish step again from the repaired database; $(2) and $(3) are the
-# setup and hold margins of the repair in ps
+# setup and hold margins of the repair in ps and $(4) the level's shift-mode constraints. A hold-only pass in
+# shift comes first, because the layout constraints time the crossings between roots that shift joins.
+define eco_pass
+	bash -c '. $(call level_objects,$(1))/vars.sh && ECO_IN=$(2) ECO_OUT=$(3) ECO_SDC=$(4) ECO_HOLD_ONLY=$(5) \
+		ECO_SETUP_MARGIN=$(6) ECO_HOLD_MARGIN=$(7) \
+		$(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/common/eco.tcl' > $(call level_logs,$(1))/eco_$(3).log 2>&1 \
+		|| (tail -20 $(call level_logs,$(1))/eco_$(3).log; exit 1)
+	grep '^eco:\|^worst slack\|^tns' $(call level_logs,$(1))/eco_$(3).log
+endef
+
 define eco
-	bash -c '. $(call level_objects,$(1))/vars.sh && ECO_SDC=$$SDC_FILE ECO_SETUP_MARGIN=$(2) ECO_HOLD_MARGIN=$(3) \
-		$(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/common/eco.tcl' > $(call level_logs,$(1))/eco.log 2>&1 \
-		|| (tail -20 $(call level_logs,$(1))/eco.log; exit 1)
-	grep '^eco:\|^worst slack\|^tns' $(call level_logs,$(1))/eco.log
+	$(call eco_pass,$(1),5_route.odb,5_eco_shift,$(CURDIR)/$(4),1,0,$(3))
+	$(call eco_pass,$(1),5_eco_shift.odb,6_1_fill,$$SDC_FILE,0,$(2),$(3))
 	$(call orfs,$(1)) do-6_final.sdc do-6_report do-gds
 endef
