@@ -4,7 +4,7 @@ include flow/tpf_top/Makefile.inc
 include tools/equivalence.mk
 include ci.mk
 
-.PHONY: lane synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane finish-lane views-lane \
+.PHONY: lane synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane finish-lane eco-lane views-lane \
 	report-lane image-lane routed-image-lane clean-lane
 
 LANE_RESULTS := $(call level_results,tpf_lane)
@@ -25,6 +25,7 @@ lane:
 	$(MAKE) grt-lane
 	$(MAKE) route-lane
 	$(MAKE) finish-lane
+	$(MAKE) eco-lane
 	$(MAKE) views-lane
 	$(MAKE) report-lane
 	$(MAKE) image-lane
@@ -60,6 +61,10 @@ route-lane:
 # Final database, DEF, netlist, parasitics and GDS
 finish-lane:
 	$(call layout,tpf_lane,do-finish do-gds)
+
+# Repair of the last misses on the routed lane, shift first, then its final views again
+eco-lane:
+	$(call eco,tpf_lane,0,5,constraints/tpf_lane/shift.sdc)
 
 # Abstract and timing views for the top, one corner a session. The constraints lose their set_driving_cell
 # lines, which would otherwise count the port driver into every arc of the views.

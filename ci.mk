@@ -36,6 +36,7 @@ ci-layout-lane:
 	$(MAKE) grt-lane
 	$(MAKE) route-lane
 	$(MAKE) finish-lane
+	$(MAKE) eco-lane
 	$(MAKE) views-lane
 	$(MAKE) report-final-lane
 	tclsh scripts/check_flow_end.tcl lane $(BUILD_ROOT)/tpf_lane $(LANE_DRC) signoff/pending

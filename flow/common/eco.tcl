@@ -1,7 +1,7 @@
 # ECO on the routed database: repair the setup and hold misses that extraction shows, at both corners, and route
-# again only the nets of the cells that the repair added, resized or moved. It reads 5_route.odb and writes
-# 6_1_fill.odb, so that the flow's finish step makes the final views from it and a rerun starts from the same
-# database.
+# again only the nets of the cells that the repair added, resized or moved. One pass times one mode. The flow runs
+# a hold-only pass in shift from 5_route.odb and then a pass in the layout constraints that writes 6_1_fill.odb,
+# so that the finish step makes the final views from it and a rerun starts from the same database.
 
 # Libraries of both corners
 define_corners slow fast
@@ -10,7 +10,7 @@ foreach corner {slow fast} {
         read_liberty -corner $corner $lib
     }
 }
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_COMMON)/stage_setup.tcl
 
@@ -29,7 +29,7 @@ read_sdc $::env(ECO_SDC)
 if {[info exists ::env(LOCKUP_SDC)]} { source $::env(LOCKUP_SDC) }
 set_propagated_clock [all_clocks]
 
-puts "eco: before repair"
+puts "eco: $::env(ECO_IN) in [file tail $::env(ECO_SDC)], before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -44,7 +44,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100
+if {$::env(ECO_HOLD_ONLY)} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+} else {
+    repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100
+}
 detailed_placement
 check_placement
 
@@ -86,5 +90,5 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc
