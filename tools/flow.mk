@@ -65,8 +65,8 @@ define timing_view
 endef
 
 # ECO on a routed level, then the flow's finish step again from the repaired database; $(2) and $(3) are the
-# setup and hold margins of the repair in ps and $(4) the level's shift-mode constraints. A hold-only pass in
-# shift comes first, because the layout constraints time the crossings between roots that shift joins.
+# setup and hold margins of the repair in ps and $(4), where given, the level's shift-mode constraints for a
+# hold-only pass ahead of the one in the layout constraints.
 define eco_pass
 	bash -c '. $(call level_objects,$(1))/vars.sh && ECO_IN=$(2) ECO_OUT=$(3) ECO_SDC=$(4) ECO_HOLD_ONLY=$(5) \
 		ECO_SETUP_MARGIN=$(6) ECO_HOLD_MARGIN=$(7) \
@@ -76,7 +76,7 @@ define eco_pass
 endef
 
 define eco
-	$(call eco_pass,$(1),5_route.odb,5_eco_shift,$(CURDIR)/$(4),1,0,$(3))
-	$(call eco_pass,$(1),5_eco_shift.odb,6_1_fill,$$SDC_FILE,0,$(2),$(3))
+	$(if $(4),$(call eco_pass,$(1),5_route.odb,5_eco_shift,$(CURDIR)/$(4),1,0,$(3)))
+	$(call eco_pass,$(1),$(if $(4),5_eco_shift.odb,5_route.odb),6_1_fill,$$SDC_FILE,0,$(2),$(3))
 	$(call orfs,$(1)) do-6_final.sdc do-6_report do-gds
 endef
