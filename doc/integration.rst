@@ -2,7 +2,7 @@
 TPF integration notes
 =======================
 
-TPF is delivered as one hard macro, ``tpf_top``, 1,233.5 x 252.7 um, which sits
+TPF is delivered as one hard macro, ``tpf_top``, 1,230.5 x 252.7 um, which sits
 on the logic die between the TDC die's bond field on its north side and the output
 formatter and sensor sequencer on its south side. It contains its eight lanes, so
 the chip sees only the top's ports. The block uses every metal layer up to M9
@@ -108,16 +108,16 @@ sensor sequencer is:
   300 or 340 ps on the paths out of the block and needs d more hold on the paths
   into it, and a clock that arrives d late does the reverse.
 
-The range is measured on the routed top with its lanes, in the flat timing run. The
-block keeps its port registers close to the mean, so the range is narrow. Until the
-run is recorded the only bound is the planned insertion limit of 650 ps at SS with
-120 ps of skew across the block.
+The range below is that of every register of the top's own logic, which holds the
+port registers, measured without derates by the flat timing of the routed top with
+its lanes (runs top-r6 and lane-r4, ``make -f scripts/flat_timing.mk flat-timing``).
+The port registers themselves sit in a fence at the south edge and lie inside it.
 
 .. csv-table::
-   :header: "Corner", "Minimum (ps)", "Mean (ps)", "Maximum (ps)"
+   :header: "Corner", "Minimum (ps)", "Maximum (ps)"
 
-   "SS, 0.63 V, 100 C", "to be filled from the flat timing run", "to be filled from the flat timing run", "to be filled from the flat timing run"
-   "FF, 0.77 V", "to be filled from the flat timing run", "to be filled from the flat timing run", "to be filled from the flat timing run"
+   "SS, 0.63 V, 100 C", "572.3", "643.7"
+   "FF, 0.77 V", "418.3", "467.7"
 
 The timing views of the block rest on the abstract SRAM models, so every timing
 figure that passes through an SRAM is an estimate.
