@@ -155,8 +155,9 @@ and the top bench (``tpf_top_tb``) select them with ``+test=``.
        delay at the port registers, as the SDC sets with ``at_mean_arrival``. The
        TPF integration notes give the insertion range at each corner as a
        requirement on the clocks of the output formatter and the sensor sequencer.
-     - sign-off ``clocks`` and ``sdc``, the project's flat-timing script (figures
-       pending)
+     - sign-off ``clocks`` and ``sdc``, and the project's flat timing, which gives
+       the range of the top's register insertion at SS and FF for the TPF
+       integration notes
    * - S4
      - The top's IR-drop run includes no current for the eight lanes, which draw
        most of the block's current through the top's grid, so the top's 2.0%
