@@ -354,7 +354,7 @@ Node 8.
    "0x00", "``TOP_ID``", "RO", "", "0x5450"
    "0x01", "``SCALE``", "RW", "0x0100", "range scale, unsigned 8.8 fixed point. The core copy keeps its value through a ring reset, and reads return it."
    "0x02", "``CAL_ADDR``", "WO", "", "writing A from 0 to 1199 commits ``CAL_DATA`` 0 to 15 as calibration word A. A of 1200 or more is ignored."
-   "0x03", "``STATUS``", "RO", "", "bit 0 ``band_ready``, bits 2:1 state of half 0, bits 4:3 state of half 1 (0 free, 1 filling, 2 full, 3 streaming), bit 5 ``ring_overrun``, sticky until core reset"
+   "0x03", "``STATUS``", "RO", "", "bit 0 ``band_ready``, bits 2:1 state of half 0, bits 4:3 state of half 1 (0 free, 1 filling, 2 full, 3 streaming), bit 5 ``ring_overrun``, sticky until a core reset or a ring reset"
    "0x04", "``BANDS``", "RO", "0", "bands fully streamed since core reset, wrapping at 16 bits"
    "0x10 to 0x1F", "``CAL_DATA[k]``", "WO", "0", "offset k of the staged calibration word. Ring domain, cleared by ring reset, and reads 0."
 
@@ -462,7 +462,9 @@ Ring
 At the legal frame spacing a write's transfer to the core always ends before the
 next frame's last byte reaches the node, so no write is outstanding then. A write to
 a core register that does arrive at its node while the previous one is outstanding
-is dropped and sets ``ring_overrun`` in the node's ``STATUS``. A read that follows a
+is dropped and sets ``ring_overrun`` in the node's ``STATUS``. At node 8 the same holds
+for ``CAL_DATA``, which is staged in the ring domain: while a ``SCALE`` or ``CAL_ADDR``
+write is outstanding, a ``CAL_DATA`` write is dropped as well and sets ``ring_overrun``. A read that follows a
 write to the same register returns the old value until the write has taken effect
 and a new copy has reached the ring side, at most 3 + 8 ring cycles after the
 write's echo has left ``ring_out``.
