@@ -2,7 +2,7 @@
 TPF integration notes
 =======================
 
-TPF is delivered as one hard macro, ``tpf_top``, 1,230.5 x 252.7 um, which sits
+TPF is delivered as one hard macro, ``tpf_top``, 1,233.5 x 252.7 um, which sits
 on the logic die between the TDC die's bond field on its north side and the output
 formatter and sensor sequencer on its south side. It contains its eight lanes, so
 the chip sees only the top's ports. The block uses every metal layer up to M9

@@ -49,3 +49,35 @@ reason = "scan flops are swapped in and stitched into chains after the floorplan
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the last bit of a chain segment for half a scan_clk period where the chain crosses clock roots"
+
+# Clock-domain crossings of the top's own logic. The lanes' crossings are signed off at the lane's level.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.snapshot_acknowledge", "u_ring_bridge.write_acknowledge", "u_ring_node.snapshot_request", "u_ring_node.write_request", "u_core_reset_sync.stage2_n"]
+reason = "four-phase request and toggle acknowledges of the ring root, and the core reset into the ring root, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.snapshot_data"]
+to = ["u_ring_node.shadow"]
+reason = "the snapshot is held until its acknowledge has crossed, and the ring root loads its shadow only then"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_data[*].offset", "u_ring_node.write_value", "u_ring_node.write_kind"]
+to = ["u_ring_bridge.commit_data", "u_ring_bridge.commit_address", "u_ring_bridge.scale", "u_ring_bridge.commit", "u_ring_bridge.u_commit_gate.u_icg.ENA"]
+reason = "a ring write's kind, value and calibration words are held while its request is out, and the core side loads them only after the request has crossed"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n"]
+reason = "the core reset is asserted at once and released through the top's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "lane*_rx_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.rx_rst_n"]
+reason = "each lane takes its core and link resets through reset synchronizers of its own, which the lane's sign-off judges"
