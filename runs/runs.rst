@@ -11,6 +11,27 @@ Run         Level     Stage        Commit      WNS (ps) TNS (ps) Hold     Overfl
 =========== ========= ============ =========== ======== ======== ======== ======== ========= ==================
 lane-p1     tpf_lane  placed       (working)   -9.3     -36.2    +23.1    n/a      n/a       12,200 (64%)
 lane-p2     tpf_lane  placed       8e27020     +22.0    0        +22.7    n/a      n/a       12,130 (64%)
+lane-r1     tpf_lane  routed       30d9e47     +10.8    0        +8.8     13 edges 0         not recorded
+lane-r4     tpf_lane  routed       01e6dcd     0.0      0        +8.0     28 edges 0         12,881 (68%)
+lane-r5     tpf_lane  ECO          fb1f2eb     0.0      0        +10.2    28 edges 0         12,881 (68%)
+top-r1      tpf_top   routed       4893091     -5.4     -5.4     -3.0     1 edge   0         not recorded
+top-r2      tpf_top   routed       (working)   -23.8    -311.6   -16.3    1 edge   0         not recorded
+top-r3      tpf_top   routed       2241083     -3.5     -4.8     +4.3     1 edge   0         not recorded
+top-r4      tpf_top   ECO          2241083     +5.2     0        +4.3     1 edge   0         175,332 (57%)
+top-r5      tpf_top   ECO          47f87ed     +1.9     0        +9.6     1 edge   0         not recorded
+top-r6      tpf_top   ECO          01e6dcd     +0.2     0        +7.1     4 edges  0         175,231 (57%)
+top-r7      tpf_top   ECO          fb1f2eb     -26.1    -1340.7  +5.6     3 edges  0         not recorded
+top-r8      tpf_top   GRT (failed) (working)   n/a      n/a      n/a      n/a      n/a       n/a
+top-r9      tpf_top   ECO          6d68033     -0.6     -1.5     +8.0     3 edges  0         see sign-off
 =========== ========= ============ =========== ======== ======== ======== ======== ========= ==================
 
-Records: ``lane_place.rst``.
+Routed rows come from the flow's final report at SS (setup) and FF (hold), with the extracted parasitics of the
+flow, and ECO rows from the same report after the scripted ECO. Overflow is the count of gcell edges over the
+capacity less the global router's 25% adjustment at the end of global routing; none was short of real tracks.
+DRC is the router's violation count after detailed routing. Area is standard cells and macros at the final
+stage. The sign-off command's figures for these runs are in the records.
+
+``signoff.csv`` is written by ``signoff run signoff/tpf_lane.toml --record`` (run lane-r5) and holds the figures
+that later runs are compared with.
+
+Records: ``lane_place.rst``, ``first_full_pass.rst``.

@@ -1,0 +1,100 @@
+=========================================
+First full pass: routing and sign-off runs
+=========================================
+
+Both levels were taken from synthesis to a merged GDS with the flow at full size, and the sign-off command was
+run on each. Every figure below names the run it comes from. Runs lane-r1 to lane-r3 and top-r1 to top-r5 were
+built from a clean build folder on this checkout's commits.
+
+Lane
+====
+
+lane-r1 (commit 30d9e47) was the first routed lane. Global routing started with an overflow of 6,566 tracks on
+4,473 gcell edges against the capacity less the flow's 25% adjustment, and ended with 13 edges over that
+adjusted capacity and none short of real tracks. Detailed routing then finished with no violation. The flow's
+final report read setup +10.8 ps at SS, hold +23.6 ps at SS and +8.8 ps at FF.
+
+The first whole sign-off run on it failed three checks, each of them on configuration rather than on the
+layout::
+
+   FAIL  structure    fail latch: 2 latches not listed under [[allow]] what = "latch": scan_lockup_3_0, scan_lockup_3_1
+   FAIL  crossings    1 of 2 items passed
+   ERROR record       runs/signoff.csv has no row for tpf_lane
+   PASS  slack        48 of 48 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+
+The lockup latches went under ``[[allow]]`` and each crossing got its scheme and reason (commit 9ddb9cb). A run
+of those two groups then passed. The second whole run failed bench, coverage, gatesim and mutants on one new
+test, ``overrun``, which writes WINDOW three times while ``core_clk`` is stopped::
+
+   fail run/test=overrun: BENCH FAIL at 991.700 ns: register STATUS of node 5 expected 0x14 got 0x4
+
+The two overruns toggled the crossing twice and cancelled out, so ``ring_overrun`` stayed clear, against the
+interface's rule. The ring node now toggles only once the core has acknowledged the last toggle (commit
+abf3589). The same test on the top found the top's overrun bit surviving a core reset, fixed in commit 47f87ed.
+
+Flat timing of the routed top with its lanes then showed that chain 3 of every lane started on a falling-edge
+capture flop of the link, which left ``scan_in`` half a scan_clk period against its 4.5 ns budget (slack
+-164.4 ps at SS in shift). Falling-edge flops now close their root's segment of a chain, where each is a half
+stage between rising ones (lane-r3).
+
+Top
+===
+
+top-r1 (commit 4893091) routed with no router violation, but the sign-off command could not read its netlist,
+because the SRAM clock buffers had the names of their nets::
+
+   ERROR: Cannot add cell `\clk_sram_0' because a signal with the same name was already created
+
+The buffers were renamed. The flow's final report of top-r1 read setup -5.4 ps at SS, from ``res_ready``
+through three full adders into the band buffer's outstanding-read count, and hold -3.0 ps at FF on
+``band_index`` inputs.
+
+================================= ======== ======== ======== ======== ========
+Figure, flow's final report       top-r1   top-r2   top-r3   top-r4   top-r5
+================================= ======== ======== ======== ======== ========
+Setup WNS at SS (ps)              -5.4     -23.8    -3.5     +5.2     +1.9
+Hold WNS at FF (ps)               -3.0     -16.3    +4.3     +4.3     +9.6
+Router DRC violations             0        0        0        0        0
+================================= ======== ======== ======== ======== ========
+
+top-r2 took the band buffer's next counts ahead of ``res_ready`` and 15 ps of hold margin, and missed by more:
+the range multiplier's partial products (-23.8 ps, three full adders in a row) and the ``res_data`` outputs,
+whose registers sat far from the pins behind five repeaters (-18.6 ps). top-r3 barred the kit's full adder at
+the top and put the result and band registers in a fence above their pins at the south edge. top-r4 is top-r3
+after the scripted ECO on the routed database, which repaired with extracted parasitics at both corners and
+routed only the changed nets again: 15 cells resized and 611 hold buffers added, with no router violation.
+top-r5 is the same flow on the lane and top with both overrun fixes, before and after its ECO::
+
+   eco: before repair   worst slack max -0.4   worst slack min 9.7
+   eco: after repair    worst slack max 3.4    worst slack min 9.7
+
+Flat timing
+===========
+
+Flat timing of top-r5 with lane-r2 (``make -f scripts/flat_timing.mk flat-timing``) met every clock figure of
+the specification and passed func at SS and FF. Figures on the abstract SRAM views are estimates.
+
+============================================== ========= ========= =========
+Figure                                         SS        FF        Limit
+============================================== ========= ========= =========
+core_clk insertion to the latest flop (ps)     639.2     465.0     650
+core_clk insertion to SRAM pins (ps, estimate) 597.6     448.0     650
+core_clk skew across the block's flops (ps)    80.7      52.9      120
+Spread between the lanes' core_clk pins (ps)   5.4       5.6       40
+rx_clk insertion, worst lane (ps)              143.3     86.7      380
+Data-to-clock skew, worst lane (ps)            16.6      4.7       40
+Capture setup slack, worst lane (ps)           +151.1    +182.8    0
+Capture hold slack, worst lane (ps)            +160.2    +178.1    0
+Setup WNS, func (ps)                           +5.1      +131.0    0
+Hold WNS, func (ps)                            +24.2     +8.5      0
+============================================== ========= ========= =========
+
+Shift mode failed at both corners. Besides the chain-head case above, 1,248 hold checks at SS (worst -266.2 ps)
+fall on the D pins of scan flops between the lanes' ring registers, clocked from the lane's ``scan_clk`` pin, and
+their core registers, clocked through the ``core_clk`` trunk. The kit's scan flop carries a hold check on D with
+no condition on SE, so the timer checks D while ``scan_en`` holds SE at 1 and D is not sampled. These stay
+listed as a miss of the flat timing check.
+
+Not run here: a whole sign-off of the top (next), and the scan shift simulation at the top.
