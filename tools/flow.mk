@@ -17,8 +17,9 @@ level_synth = $(BUILD_ROOT)/$(1)/synth
 # register clock pins keeps them under the kit's 60 ps at typical.
 TREE_LIMITS ?= -max_skew 30 -max_slew 60
 
-# The stock flow on one level; the netlist and SDC of synthesis count as made
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow on one level; the netlist and SDC of synthesis count as made. Its stages run one at a time even
+# under make -j, where two stages of one call would otherwise start together.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call level_work,$(1)) \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) TREE_LIMITS="$(TREE_LIMITS)" \
 	-o $(call level_results,$(1))/1_2_yosys.v -o $(call level_results,$(1))/1_2_yosys.sdc
