@@ -56,3 +56,17 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks scan_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks ring_clk]
 # Not live in shift, see above.
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ring_clk]
+
+# Held ring writes
+# The ring root's staged calibration words and write registers feed the core side's commit registers only through
+# their D pins. In shift scan_en holds every scan flop's SE at 1, so the flop takes SI and D is never sampled, but
+# the kit's scan flop carries a hold check on D with no condition on SE. In func these are the held-data crossings,
+# already waived for hold. The setup side keeps its one-period bound.
+set held_writes [get_pins {u_ring_node.g_data*offset*/CLK u_ring_node.write_value*/CLK u_ring_node.write_kind*/CLK}]
+set commit_inputs [get_pins {u_ring_bridge.commit_data*/D u_ring_bridge.commit_address*/D u_ring_bridge.scale*/D u_ring_bridge.commit$*/D u_ring_bridge.u_commit_gate/u_icg/ENA}]
+set_false_path -hold -from $held_writes -to $commit_inputs
+
+# Synchronizer first stages between the ring root and the core side: the same holds for their D pins in shift.
+set handshake_sources [get_pins {u_ring_node.snapshot_request*/CLK u_ring_node.write_request*/CLK u_ring_bridge.snapshot_acknowledge*/CLK u_ring_bridge.write_acknowledge*/CLK u_core_reset_sync/stage2_n*/CLK}]
+set handshake_inputs [get_pins {u_ring_bridge.u_sync/stage1*/D u_ring_node.u_sync/stage1*/D}]
+set_false_path -hold -from $handshake_sources -to $handshake_inputs
