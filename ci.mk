@@ -39,7 +39,7 @@ ci-layout-lane:
 	$(MAKE) eco-lane
 	$(MAKE) views-lane
 	$(MAKE) report-final-lane
-	tclsh scripts/check_flow_end.tcl lane $(BUILD_ROOT)/tpf_lane $(LANE_DRC) signoff/pending
+	tclsh scripts/check_flow_end.tcl tpf_lane $(BUILD_ROOT)/tpf_lane $(LANE_DRC) signoff/pending
 
 ci-layout-top: ci-layout-lane
 	$(MAKE) synth-top
@@ -51,7 +51,7 @@ ci-layout-top: ci-layout-lane
 	$(MAKE) finish-top
 	$(MAKE) eco-top
 	$(MAKE) report-final-top
-	tclsh scripts/check_flow_end.tcl top $(BUILD_ROOT)/tpf_top $(TOP_DRC) signoff/pending
+	tclsh scripts/check_flow_end.tcl tpf_top $(BUILD_ROOT)/tpf_top $(TOP_DRC) signoff/pending
 
 report-final-lane:
 	$(call report,tpf_lane,6_final,slow)

@@ -44,6 +44,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# A level's own edits ahead of the repair, such as held delay buffers
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+    source $::env(ECO_PRE_REPAIR_TCL)
+}
 if {$::env(ECO_HOLD_ONLY)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 } else {
