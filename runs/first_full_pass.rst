@@ -37,7 +37,24 @@ abf3589). The same test on the top found the top's overrun bit surviving a core 
 Flat timing of the routed top with its lanes then showed that chain 3 of every lane started on a falling-edge
 capture flop of the link, which left ``scan_in`` half a scan_clk period against its 4.5 ns budget (slack
 -164.4 ps at SS in shift). Falling-edge flops now close their root's segment of a chain, where each is a half
-stage between rising ones (lane-r3).
+stage between rising ones (lane-r3). lane-r3's own final report then read -141.5 ps on the new overrun
+acknowledge, which the constraints did not yet bound as a crossing; lane-r4 (commit 01e6dcd) bounds it like the
+other acknowledges.
+
+The third whole run, on lane-r4, failed only slack, in shift::
+
+   fail hold/shift/SS: -0.001803 ns, u_registers.snapshot[154]$_DFFE_PP_/QN to u_ring_node.shadow[154]$_DFFE_PP_/D
+   fail hold/shift/FF: -0.021335 ns, ring_in_frame to u_ring_node.aligned$_DFFE_PP_/D; 184 of 21980 endpoints miss
+
+Shift joins the core and ring roots under scan_clk, while the layout constraints time them as a bounded
+crossing, so no repair had seen these paths. The lane's ECO now repairs hold in the shift constraints first
+(1,121 hold buffers, margin 5 ps), then in the layout constraints (lane-r5). The fourth whole run, on lane-r5,
+gave SIGNOFF PASS with 28 checks (``signoff_tpf_lane.txt``)::
+
+   slack setup/func/SS: 0 ns (at least 0), u_capture.low_data[3]$_DFF_N_/QN to scan_lockup_3_0/D
+   slack hold/func/FF: 0.009758 ns (at least 0)
+   ir drop/VDD: 0.63871 % (at most 1)     ir drop/VSS: 0.76529 % (at most 1)
+   coverage lines: 99.783 %   branches: 99.721 %   mutants all: 96.667 %   control: 95 %
 
 Top
 ===
@@ -70,31 +87,49 @@ top-r5 is the same flow on the lane and top with both overrun fixes, before and 
    eco: before repair   worst slack max -0.4   worst slack min 9.7
    eco: after repair    worst slack max 3.4    worst slack min 9.7
 
+The top's channels came to 12.37 um, because the lane pitch is rounded up to the 0.432 um grid on which the
+lanes' pin tracks meet the top's. top-r7 rounded it down (11.93 um), with lane-r5. Its clock subtrees then
+balanced at 653 to 668 ps, flat insertion reached 678.1 ps against the 650 ps limit, and the ECO left -26.1 ps on
+``res_ready`` into the result registers. top-r8 gave the port fence a clock tap of its own to shorten that
+subtree, and failed placement checks at global routing, since the tree's buffers under the tap fell inside the
+fence. top-r9 is top-r7 with the pitch rounded up again: its subtrees balance at 590 to 612 ps and the ECO leaves
+0.0 ps in its own timing, -0.6 ps in the flow's final report. The 12.37 um channels stay open.
+
+========================================= ======== ======== ========
+Figure                                    top-r6   top-r7   top-r9
+========================================= ======== ======== ========
+Channels (um)                             12.37    11.93    12.37
+Clock subtrees after balancing (ps, SS)   n/r      653-668  590-612
+Flat core_clk insertion, flops (ps, SS)   643.7    678.1    646.2
+Setup WNS after the ECO, flow report (ps) +0.2     -26.1    -0.6
+========================================= ======== ======== ========
+
 Flat timing
 ===========
 
-Flat timing of top-r5 with lane-r2 (``make -f scripts/flat_timing.mk flat-timing``) met every clock figure of
-the specification and passed func at SS and FF. Figures on the abstract SRAM views are estimates.
+Flat timing of top-r10 with lane-r5 (``make -f scripts/flat_timing.mk flat-timing``, summary in
+``flat_timing_top-r10.txt``) met every clock figure of the specification and passed func at SS and FF. Figures
+on the abstract SRAM views are estimates.
 
 ============================================== ========= ========= =========
 Figure                                         SS        FF        Limit
 ============================================== ========= ========= =========
-core_clk insertion to the latest flop (ps)     639.2     465.0     650
-core_clk insertion to SRAM pins (ps, estimate) 597.6     448.0     650
-core_clk skew across the block's flops (ps)    80.7      52.9      120
-Spread between the lanes' core_clk pins (ps)   5.4       5.6       40
-rx_clk insertion, worst lane (ps)              143.3     86.7      380
-Data-to-clock skew, worst lane (ps)            16.6      4.7       40
-Capture setup slack, worst lane (ps)           +151.1    +182.8    0
-Capture hold slack, worst lane (ps)            +160.2    +178.1    0
-Setup WNS, func (ps)                           +5.1      +131.0    0
-Hold WNS, func (ps)                            +24.2     +8.5      0
+core_clk insertion to the latest flop (ps)     646.2     465.5     650
+core_clk insertion to SRAM pins (ps, estimate) 579.6     439.3     650
+core_clk skew across the block's flops (ps)    91.0      58.4      120
+Spread between the lanes' core_clk pins (ps)   7.4       7.3       40
+rx_clk insertion, worst lane (ps)              137.7     84.1      380
+Data-to-clock skew, worst lane (ps)            9.7       6.9       40
+Capture setup slack, worst lane (ps)           +116.8    +167.3    0
+Capture hold slack, worst lane (ps)            +187.7    +190.8    0
+Setup WNS, func (ps)                           0.0       0.0       0
+Hold WNS, func (ps)                            +23.8     +4.4      0
 ============================================== ========= ========= =========
 
-Shift mode failed at both corners. Besides the chain-head case above, 1,248 hold checks at SS (worst -266.2 ps)
-fall on the D pins of scan flops between the lanes' ring registers, clocked from the lane's ``scan_clk`` pin, and
-their core registers, clocked through the ``core_clk`` trunk. The kit's scan flop carries a hold check on D with
-no condition on SE, so the timer checks D while ``scan_en`` holds SE at 1 and D is not sampled. These stay
-listed as a miss of the flat timing check.
+Shift mode failed at both corners: 760 hold checks at SS (worst -223.6 ps) and 805 at FF fall on the D pins
+of scan flops inside the lanes between ring registers, clocked from the lane's ``scan_clk`` pin, and core
+registers, clocked through the ``core_clk`` trunk. The top's own such paths carry a shift-mode exception with
+that reason; the lanes' do not, since the lane's own timing, where both roots start at its pins, passes. The kit's scan flop carries a hold check on D with no condition on SE, so the timer checks D
+while ``scan_en`` holds SE at 1 and D is not sampled. These stay listed as a miss of the flat timing check.
 
-Not run here: a whole sign-off of the top (next), and the scan shift simulation at the top.
+TOP_SIGNOFF_PARAGRAPH

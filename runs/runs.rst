@@ -22,7 +22,8 @@ top-r5      tpf_top   ECO          47f87ed     +1.9     0        +9.6     1 edge
 top-r6      tpf_top   ECO          01e6dcd     +0.2     0        +7.1     4 edges  0         175,231 (57%)
 top-r7      tpf_top   ECO          fb1f2eb     -26.1    -1340.7  +5.6     3 edges  0         not recorded
 top-r8      tpf_top   GRT (failed) (working)   n/a      n/a      n/a      n/a      n/a       n/a
-top-r9      tpf_top   ECO          6d68033     -0.6     -1.5     +8.0     3 edges  0         see sign-off
+top-r9      tpf_top   ECO          6d68033     -0.6     -1.5     +8.0     3 edges  0         not recorded 
+top-r10     tpf_top   ECO          c817c46     -0.5     -1.5     +8.0     3 edges  0         175,143 (57%)
 =========== ========= ============ =========== ======== ======== ======== ======== ========= ==================
 
 Routed rows come from the flow's final report at SS (setup) and FF (hold), with the extracted parasitics of the
