@@ -1,6 +1,6 @@
-=========================================
+==========================================
 First full pass: routing and sign-off runs
-=========================================
+==========================================
 
 Both levels were taken from synthesis to a merged GDS with the flow at full size, and the sign-off command was
 run on each. Every figure below names the run it comes from. Runs lane-r1 to lane-r3 and top-r1 to top-r5 were
@@ -132,4 +132,29 @@ registers, clocked through the ``core_clk`` trunk. The top's own such paths carr
 that reason; the lanes' do not, since the lane's own timing, where both roots start at its pins, passes. The kit's scan flop carries a hold check on D with no condition on SE, so the timer checks D
 while ``scan_en`` holds SE at 1 and D is not sampled. These stay listed as a miss of the flat timing check.
 
-TOP_SIGNOFF_PARAGRAPH
+Top sign-off
+============
+
+The first whole run on the top (top-r5 database, before the shift exceptions) failed slack in shift only: 287
+hold checks, worst -249.9 ps at SS, from the ring root's staged calibration words and write registers into the
+core side's commit registers, all on D pins. In shift ``scan_en`` holds every scan flop's SE at 1, so D is not
+sampled, but the kit's scan flop carries a hold check on D with no condition on SE. The top's shift constraints
+now name those sources and D pins, and three synchronizer first stages, in false paths for hold with that reason
+(commit 640f79c). The ECO's hold pass in shift, tried first, added 5,664 hold buffers and left func setup at
+-546 ps, so it was dropped at the top.
+
+The next whole run left one endpoint, ``scan_in[32]`` to the head of chain 32, at -60.1 ps at SS. Four held
+buffers on each of ``scan_in[35:32]`` went in first after the clock tree (an attempt that left -16.2 ps after
+the ECO, so not kept) and then in the ECO (top-r10). On top-r10 the sign-off run read::
+
+   FAIL  slack   40 of 42 items passed
+         fail hold/shift/TT: -0.003883 ns, scan_in[32] to g_lane[0].u_relay.g_stage[0].u_stage.skid_data[26]$_DFFE_PP_/SI
+         fail hold/shift/FF: -0.016855 ns, same path
+
+and every other check that reported passed: lock, size, structure, design, crossings, equiv, parasitics,
+electrical, bench, corners, placement, coverage, gatesim, grid, exceptions, clocks, constrained, sdc, power, rtl
+and macros. That run was stopped by the kernel for memory while a CI run went beside it, and the run after it
+was still going at this record's commit. The next fix is more held buffers on ``scan_in[32]``, sized for FF.
+
+Not run here: the scan shift simulation and the floorplan checks on top-r10 (they ran on top-r6 and earlier).
+
