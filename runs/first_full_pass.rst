@@ -135,7 +135,7 @@ while ``scan_en`` holds SE at 1 and D is not sampled. These stay listed as a mis
 Top sign-off
 ============
 
-The first whole run on the top (top-r5 database, before the shift exceptions) failed slack in shift only: 287
+The first whole run on the top (top-r9, before the shift exceptions) failed slack in shift only: 287
 hold checks, worst -249.9 ps at SS, from the ring root's staged calibration words and write registers into the
 core side's commit registers, all on D pins. In shift ``scan_en`` holds every scan flop's SE at 1, so D is not
 sampled, but the kit's scan flop carries a hold check on D with no condition on SE. The top's shift constraints
@@ -145,16 +145,30 @@ now name those sources and D pins, and three synchronizer first stages, in false
 
 The next whole run left one endpoint, ``scan_in[32]`` to the head of chain 32, at -60.1 ps at SS. Four held
 buffers on each of ``scan_in[35:32]`` went in first after the clock tree (an attempt that left -16.2 ps after
-the ECO, so not kept) and then in the ECO (top-r10). On top-r10 the sign-off run read::
+the ECO, so not kept) and then in the ECO (top-r10). The first sign-off run on top-r10 read::
 
    FAIL  slack   40 of 42 items passed
          fail hold/shift/TT: -0.003883 ns, scan_in[32] to g_lane[0].u_relay.g_stage[0].u_stage.skid_data[26]$_DFFE_PP_/SI
          fail hold/shift/FF: -0.016855 ns, same path
 
-and every other check that reported passed: lock, size, structure, design, crossings, equiv, parasitics,
-electrical, bench, corners, placement, coverage, gatesim, grid, exceptions, clocks, constrained, sdc, power, rtl
-and macros. That run was stopped by the kernel for memory while a CI run went beside it, and the run after it
-was still going at this record's commit. The next fix is more held buffers on ``scan_in[32]``, sized for FF.
+That run was stopped by the kernel for memory while a CI run went beside it. The run after it, on the same
+database and alone on the machine, took 104 minutes, most of it the DRC deck over 645 windows of the merged GDS,
+and ended ``SIGNOFF FAIL`` with 27 checks passed (``signoff_tpf_top.txt``)::
+
+   FAIL  routing      5 of 9 items passed
+         fail rules/Short/M5: 656, _04249_ and inst:u_lane7 at 1151.436 110.148 um and 653 more
+         fail rules/Metal_Spacing/M6: 9, inst:u_lane0 and ring_clk_line_079 at 83.025 245.215 um and 8 more
+   PASS  drc  lvs  ir (1.205% VDD, 1.2564% VSS, at most 2)  levels  power (492.2 mW)  mutants (28 of 30)
+   SIGNOFF FAIL tpf_top (not signed off): 27 passed; failed: routing; open: slack
+
+Every routing mark lies within 55 nm of a lane's south or north edge. The lane's abstract, as the views step
+writes it, carries each obstruction 23 nm past those edges (``RECT 0 -0.023 140.13 135.023``), and sign-off reads
+that abstract, while the top is routed against a copy held to the outline. The top's wires that end on the
+lanes' edge pins, and the ``ring_clk`` line along their north edge, then meet the overhang. The merged GDS passes
+LVS and the DRC deck on the 645 of its 3,224 windows that the deck drew, which points to the abstract rather than
+the layout; the next run gives sign-off the
+same abstract as the router, or writes the lane's views without the overhang. The shift hold on ``scan_in[32]``
+needs more held buffers, sized for FF.
 
 Not run here: the scan shift simulation and the floorplan checks on top-r10 (they ran on top-r6 and earlier).
 
