@@ -166,8 +166,10 @@ writes it, carries each obstruction 23 nm past those edges (``RECT 0 -0.023 140.
 that abstract, while the top is routed against a copy held to the outline. The top's wires that end on the
 lanes' edge pins, and the ``ring_clk`` line along their north edge, then meet the overhang. The merged GDS passes
 LVS and the DRC deck on the 645 of its 3,224 windows that the deck drew, which points to the abstract rather than
-the layout; the next run gives sign-off the
-same abstract as the router, or writes the lane's views without the overhang. The shift hold on ``scan_in[32]``
+the layout. Sign-off now reads the same abstract as the router. A run of the macros and
+routing groups alone on the same layout (``--only macros,routing``) then passed every rule item of routing, with
+15 of 15 macro items; its only failure was the pending row that no longer had anything under it, which was
+removed. The whole run has not been repeated with that configuration. The shift hold on ``scan_in[32]``
 needs more held buffers, sized for FF.
 
 Not run here: the scan shift simulation and the floorplan checks on top-r10 (they ran on top-r6 and earlier).

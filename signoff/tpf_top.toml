@@ -32,9 +32,11 @@ model = ["model/sram/fakeram_256x64.v"]
 name = "fakeram7_128x64"
 model = ["model/sram/fakeram7_128x64.v"]
 
+# The lane's abstract as the top is routed against: the views' own, with its obstructions held to the outline
+# instead of 23 nm past the south and north edges
 [[macro]]
 name = "tpf_lane"
-lef = "build/tpf_lane/views/tpf_lane.lef"
+lef = "build/tpf_top/lane/tpf_lane.lef"
 gds = "build/tpf_lane/results/asap7/tpf_lane/base/6_final.gds"
 lib = { slow = "build/tpf_lane/views/tpf_lane_slow.lib", fast = "build/tpf_lane/views/tpf_lane_fast.lib", typical = "build/tpf_lane/views/tpf_lane_typical.lib" }
 
