@@ -208,8 +208,9 @@ full_run() {
     summary
 }
 
-# Bad inputs: a lane netlist whose first capture flop has lost its clock, and a missing lane SPEF. Each must end
-# the session with a FAIL line for that reason and a non-zero exit.
+# Bad inputs: a lane netlist whose first capture flop has lost its clock, a missing lane SPEF, and shift
+# constraints that leave scan_en at 0, under which no D pin may go unchecked. Each must end the session with a
+# FAIL line for that reason and a non-zero exit.
 bad_run() {
     local bad=$work/bad flop='u_capture.high_data[0]$_DFF_P_' ok=1
     rm -rf "$bad"
@@ -237,6 +238,20 @@ bad_run() {
         echo "  the run failed for another reason"; ok=0
     fi
     grep -m1 '^FLAT SS func' "$bad/missing/ss_func.rpt"
+
+    echo "case: shift constraints with scan_en at 0"
+    mkdir -p "$bad/enable/constraints"
+    sed 's/^set_case_analysis 1 \[get_ports scan_en\]$/set_case_analysis 0 [get_ports scan_en]/' \
+        constraints/tpf_top/shift.sdc > "$bad/enable/constraints/shift.sdc"
+    if cmp -s constraints/tpf_top/shift.sdc "$bad/enable/constraints/shift.sdc"; then
+        echo "  cannot release scan_en in constraints/tpf_top/shift.sdc"; ok=0
+    elif FLAT_WORK=$bad/enable FLAT_SESSIONS=FF:shift FLAT_TOP_CONSTRAINTS=$bad/enable/constraints bash "$self" \
+            > "$bad/enable.txt" 2>&1; then
+        echo "  the run passed"; ok=0
+    elif ! grep -qF "FLAT FF shift FAIL: no scan flop has SE held at 1 in shift" "$bad/enable/ff_shift.rpt"; then
+        echo "  the run failed for another reason"; ok=0
+    fi
+    grep -m1 '^FLAT FF shift' "$bad/enable/ff_shift.rpt"
 
     if [ $ok = 1 ]; then
         echo "FLAT TIMING BAD INPUTS PASS: each run failed for its reason"

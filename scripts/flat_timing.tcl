@@ -227,6 +227,32 @@ proc run_session {} {
     set_propagated_clock [all_clocks]
     puts "lane exceptions: [llength $exceptions] in $lane_sdc, $applied placed under the lanes,\
         $skipped on lane ports or on cells that the lane lacks"
+
+    # Unsampled D pins in shift
+    # A scan flop whose SE the timer holds at 1 from the mode's case analysis takes SI, so its D is never
+    # sampled, but the kit's scan flop checks hold on D with no condition on SE. Flat timing drops that check
+    # only where the constant reaches SE, and keeps every D whose SE is free or at 0.
+    if {$mode eq "shift"} {
+        set unsampled {}
+        set sampled 0
+        foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+            if {![regexp $targets::scan_flop_masters [get_property $cell ref_name]]} continue
+            set pins [dict create]
+            foreach pin [get_pins -of_objects $cell] { dict set pins [get_property $pin lib_pin_name] $pin }
+            if {![dict exists $pins SE] || ![dict exists $pins D]} {
+                stop "scan flop [get_full_name $cell] has no SE or D pin"
+            }
+            if {[sta::pin_sim_logic_value [dict get $pins SE]] eq "1"} {
+                lappend unsampled [dict get $pins D]
+            } else {
+                incr sampled
+            }
+        }
+        if {![llength $unsampled]} { stop "no scan flop has SE held at 1 in shift" }
+        set_false_path -hold -to $unsampled
+        puts "shift: hold not checked on the D pins of [llength $unsampled] scan flops with SE held at 1,\
+            checked on $sampled"
+    }
     puts "clocks [join [lmap clock [all_clocks] { get_name $clock }] { }]"
 
     # Setup and hold
