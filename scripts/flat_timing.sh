@@ -208,9 +208,9 @@ full_run() {
     summary
 }
 
-# Bad inputs: a lane netlist whose first capture flop has lost its clock, a missing lane SPEF, and shift
-# constraints that leave scan_en at 0, under which no D pin may go unchecked. Each must end the session with a
-# FAIL line for that reason and a non-zero exit.
+# Bad inputs: a lane netlist whose first capture flop has lost its clock, a missing lane SPEF, shift
+# constraints that leave scan_en at 0, under which no D pin may go unchecked, and a shift hold exception moved
+# onto scan inputs. Each must end the session with a FAIL line for that reason and a non-zero exit.
 bad_run() {
     local bad=$work/bad flop='u_capture.high_data[0]$_DFF_P_' ok=1
     rm -rf "$bad"
@@ -252,6 +252,21 @@ bad_run() {
         echo "  the run failed for another reason"; ok=0
     fi
     grep -m1 '^FLAT FF shift' "$bad/enable/ff_shift.rpt"
+
+    echo "case: a shift hold exception that ends on scan inputs"
+    mkdir -p "$bad/serial/constraints"
+    sed 's|u_ring_bridge.commit_data\*/D|u_ring_bridge.commit_data*/SI|' constraints/tpf_top/shift.sdc \
+        > "$bad/serial/constraints/shift.sdc"
+    if cmp -s constraints/tpf_top/shift.sdc "$bad/serial/constraints/shift.sdc"; then
+        echo "  cannot move the exception in constraints/tpf_top/shift.sdc"; ok=0
+    elif FLAT_WORK=$bad/serial FLAT_SESSIONS=FF:shift FLAT_TOP_CONSTRAINTS=$bad/serial/constraints bash "$self" \
+            > "$bad/serial.txt" 2>&1; then
+        echo "  the run passed"; ok=0
+    elif ! grep -q "^FLAT FF shift FAIL: shift hold exception ends on u_ring_bridge.commit_data.*/SI .*sampled in shift" \
+            "$bad/serial/ff_shift.rpt"; then
+        echo "  the run failed for another reason"; ok=0
+    fi
+    grep -m1 '^FLAT FF shift' "$bad/serial/ff_shift.rpt"
 
     if [ $ok = 1 ]; then
         echo "FLAT TIMING BAD INPUTS PASS: each run failed for its reason"

@@ -249,6 +249,35 @@ proc run_session {} {
             }
         }
         if {![llength $unsampled]} { stop "no scan flop has SE held at 1 in shift" }
+
+        # The top's hold exceptions in shift end on pins of scan_clk's own registers, so each must be a pin that
+        # its cell ignores while SE is held at 1: a scan flop's D, or a clock gate's enable.
+        set proven 0
+        foreach command [lane_exceptions $top_sdc] {
+            if {[lindex $command 0] ne "set_false_path" || [lsearch -exact $command -hold] < 0} continue
+            set index [lsearch -exact $command -to]
+            if {$index < 0} continue
+            set query [lindex $command [expr {$index + 1}]]
+            if {[lindex $query 1] eq "get_clocks"} continue
+            if {[lindex $query 1] ne "get_pins"} { stop "shift hold exception to [lrange $query 1 end] is not on pins" }
+            set pins [get_pins {*}[lrange $query 2 end]]
+            if {![llength $pins]} { stop "shift hold exception to [lrange $query 2 end] matches no pin" }
+            foreach pin $pins {
+                set cell [get_property $pin instance]
+                set master [get_property $cell ref_name]
+                set name [get_property $pin lib_pin_name]
+                set enable [lmap other [get_pins -of_objects $cell] {
+                    expr {[get_property $other lib_pin_name] eq "SE" ? $other : [continue]}
+                }]
+                set ignored [expr {([regexp $targets::scan_flop_masters $master] && $name eq "D")
+                                   || ([regexp $targets::clock_gate_masters $master] && $name eq "ENA")}]
+                if {!$ignored || [llength $enable] != 1 || [sta::pin_sim_logic_value $enable] ne "1"} {
+                    stop "shift hold exception ends on [get_full_name $pin] ($master), which is sampled in shift"
+                }
+                incr proven
+            }
+        }
+        puts "shift: the top's hold exceptions end on $proven pins, each a D or enable pin with SE held at 1"
         set_false_path -hold -to $unsampled
         puts "shift: hold not checked on the D pins of [llength $unsampled] scan flops with SE held at 1,\
             checked on $sampled"
