@@ -462,6 +462,13 @@ the ring output on the east edge at the same heights, near the north end, so
 neighbouring lanes join pin to pin across the channel. Channels between SRAMs leave
 room for about five hold buffers per SRAM input.
 
+The registers of the ``pix_`` and ``band_`` pins sit in fences at the south edge,
+each within 20 um of its pins. Every ``pix_data`` output register also takes its
+enable from ``pix_ready``, so it must lie between its own pin and ``pix_ready``. The
+output registers stand in four slices, 4 um deep, west to east in the order of
+their pins, and the skid, count and band registers in a band from 4 to 9 um above
+the edge, east of 60 um.
+
 Top strip
 ---------
 

@@ -14,6 +14,7 @@ lane-p2     tpf_lane  placed       8e27020     +22.0    0        +22.7    n/a   
 lane-r1     tpf_lane  routed       30d9e47     +10.8    0        +8.8     13 edges 0         not recorded
 lane-r4     tpf_lane  routed       01e6dcd     0.0      0        +8.0     28 edges 0         12,881 (68%)
 lane-r5     tpf_lane  ECO          fb1f2eb     0.0      0        +10.2    28 edges 0         12,881 (68%)
+lane-r6     tpf_lane  ECO          5e4a8c2     0.0      0        +9.7     11 edges 0         12,907 (68%)
 top-r1      tpf_top   routed       4893091     -5.4     -5.4     -3.0     1 edge   0         not recorded
 top-r2      tpf_top   routed       (working)   -23.8    -311.6   -16.3    1 edge   0         not recorded
 top-r3      tpf_top   routed       2241083     -3.5     -4.8     +4.3     1 edge   0         not recorded
@@ -35,4 +36,4 @@ stage. The sign-off command's figures for these runs are in the records.
 ``signoff.csv`` is written by ``signoff run signoff/tpf_lane.toml --record`` (run lane-r5) and holds the figures
 that later runs are compared with.
 
-Records: ``lane_place.rst``, ``first_full_pass.rst``.
+Records: ``lane_place.rst``, ``first_full_pass.rst``, ``lane_boundary_fence.rst``.
