@@ -38,7 +38,7 @@ if {$fast_mux ne "NULL"} {
 }
 
 # The top's own sinks. Free registers join the tap of the nearest lane, clock gates the gate tap of the nearest
-# lane pair.
+# lane pair or the centre.
 set lane_pins [lmap lane $lanes { pin_centre [$lane findITerm core_clk] }]
 set pin_y [lindex $lane_pins 0 1]
 set tree_y [expr {$pin_y - 6.0}]
@@ -57,11 +57,31 @@ proc nearest {x positions} {
     return $best
 }
 
+# Half perimeter of the box round the registers behind a clock gate, in um
+proc register_spread {net} {
+    set boxes [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        [$iterm getInst] getBBox
+    }]
+    if {![llength $boxes]} { return 0.0 }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+    return [expr {($x1 - $x0 + $y1 - $y0) / double($::dbu)}]
+}
+
+# A clock gate whose registers spread wide, such as the ring bridge's commit gate (267 registers over 184 um),
+# gets a tree three levels deeper than the others. Such gates hang on a tap of their own at the centre of the
+# H-tree, so that the balance pads them instead of padding every other subtree up to them.
+set wide_gate_spread 150.0
+
 # SRAM clock pins leave the net now and join the register tree after it is built, because the tree builder
 # would otherwise give them a macro tree of their own that runs far ahead of the flops.
 set ::tpf_sram_clock_pins {}
 set lane_sinks [lrepeat 8 {}]
 set gate_sinks [lrepeat 4 {}]
+set centre_gate_sinks {}
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getInst] getMaster] eq [[lindex $lanes 0] getMaster]} continue
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -72,6 +92,10 @@ foreach iterm [$root_net getITerms] {
     set x [lindex [pin_centre $iterm] 0]
     set pin [sta::db_to_sta_pin $iterm]
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        if {[register_spread [[[$iterm getInst] findITerm GCLK] getNet]] > $wide_gate_spread} {
+            lappend centre_gate_sinks $pin
+            continue
+        }
         set k [nearest $x $pair_x]
         lset gate_sinks $k [concat [lindex $gate_sinks $k] [list $pin]]
     } else {
@@ -126,12 +150,17 @@ set west [buffer clk_h0_0 [list [input_of $west_arm]] $centre_x $tree_y $trunk_c
 set east [buffer clk_h0_1 [list [input_of $east_arm]] $centre_x $tree_y $trunk_cell]
 
 # Trunk from the root mux north to the tree's row, then east to the centre, in equal steps of at most
-# trunk_step. The last trunk buffer drives the two centre buffers.
+# trunk_step. The last trunk buffer drives the two centre buffers and the centre gate tap.
 lassign [pin_centre $root_output] start_x start_y
 set rise [expr {$tree_y - $start_y}]
 set length [expr {$rise + $centre_x - $start_x}]
 set steps [expr {int(ceil($length / $trunk_step))}]
 set next [list [input_of $west] [input_of $east]]
+if {[llength $centre_gate_sinks]} {
+    set tap [buffer clk_gate_tap_centre $centre_gate_sinks [expr {$centre_x + 2.0}] [expr {$tree_y - 3.0}] $tap_cell]
+    lappend next [input_of $tap]
+    lappend taps [[[$tap findITerm Y] getNet] getName]
+}
 set trunk {}
 for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
     set along [expr {$length * $step / $steps}]

@@ -57,9 +57,8 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/stage_setup.tcl
 # Floorplan
 # The die follows the lane: eight lanes with 12 um channels and 10.8 um of rows at each end, a strip of 108 um
 # for the top's logic and SRAMs below them and 5.4 um of rows above them for the link port buffers. Lane
-# origins keep to a 0.432 um grid, on which the lanes' M5 pin tracks and sites meet the top's. The pitch is
-# rounded up to it, which leaves 12.37 um channels: rounded down to 11.93 um, the same top balanced its clock
-# subtrees at 653 to 668 ps instead of 590 to 612 and missed setup by 26 ps.
+# origins keep to a 0.432 um grid, on which the lanes' M5 pin tracks and sites meet the top's, so the pitch is
+# rounded down to it and the channels come to 11.93 um.
 export REMOVE_ABC_BUFFERS = 1
 export TPF_CHANNEL = 12
 export TPF_END_ROOM = 10.8
@@ -68,7 +67,7 @@ export TPF_LINK_ROWS = 5.4
 export TPF_MARGIN = 2.16
 LANE_SIZE := $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(LANE_LEF) 2>/dev/null)
 export DIE_AREA := $(shell echo $(LANE_SIZE) | awk -v c=$(TPF_CHANNEL) -v e=$(TPF_END_ROOM) -v s=$(TPF_STRIP) \
-    -v l=$(TPF_LINK_ROWS) -v m=$(TPF_MARGIN) '{ g = 0.432; p = int(($$1 + c) / g + 0.999) * g; \
+    -v l=$(TPF_LINK_ROWS) -v m=$(TPF_MARGIN) '{ g = 0.432; p = int(($$1 + c) / g) * g; \
     printf "0 0 %.3f %.3f", 2 * (m + e) + 7 * p + $$1, 2 * m + s + $$2 + l }')
 export CORE_AREA := $(shell echo $(DIE_AREA) | awk -v m=$(TPF_MARGIN) '{ printf "%.3f %.3f %.3f %.3f", m, m, $$3 - m, $$4 - m }')
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl

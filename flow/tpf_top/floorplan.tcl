@@ -40,7 +40,7 @@ if {[llength $lanes] != 8} {
 }
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
-set lane_pitch [snap [expr {$lane_width + $::env(TPF_CHANNEL)}] 0.432]
+set lane_pitch [expr {floor(($lane_width + $::env(TPF_CHANNEL)) / 0.432 + 1e-9) * 0.432}]
 set lane_y [expr {$core_y0 + $::env(TPF_STRIP)}]
 set index 0
 foreach lane $lanes {
