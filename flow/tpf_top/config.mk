@@ -48,6 +48,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_LIB_FAST) \
 
 # Setup for the steps that size or place cells
 export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/stage_setup.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/relay_registers.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/lane_lines.tcl
 export PRE_RESIZE_TCL = $(FLOW_COMMON)/stage_setup.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/link_buffers.tcl

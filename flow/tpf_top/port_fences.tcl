@@ -1,6 +1,44 @@
 # Port fence: the registers on the res_ and band_ pins stand in a band above them at the south edge. Spread
 # over the top, their output paths took five repeaters and missed the 300 ps budget.
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_flop {inst} { regexp {^(S?DF|DFF)} [[$inst getMaster] getName] }
+
+# Registers that a net reaches through at most depth gates
+proc loading_flops {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+            lappend found $inst
+        } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[loading_flops [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The register that drives a net, through buffers and inverters
+proc driving_flop {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} { return $inst }
+        if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+            set input [[$inst findITerm A] getNet]
+            if {$input ne "NULL"} { return [driving_flop $input] }
+        }
+    }
+    return ""
+}
+
 set members {}
 set x_min inf
 set x_max -inf
