@@ -2,7 +2,7 @@
 TPF integration notes
 =======================
 
-TPF is delivered as one hard macro, ``tpf_top``, 1,233.5 x 252.7 um, which sits
+TPF is delivered as one hard macro, ``tpf_top``, 1,230.5 x 252.7 um, which sits
 on the logic die between the TDC die's bond field on its north side and the output
 formatter and sensor sequencer on its south side. It contains its eight lanes, so
 the chip sees only the top's ports. The block uses every metal layer up to M9
@@ -110,14 +110,14 @@ sensor sequencer is:
 
 The range below is that of every register of the top's own logic, which holds the
 port registers, measured without derates by the flat timing of the routed top with
-its lanes (runs top-r6 and lane-r4, ``make -f scripts/flat_timing.mk flat-timing``).
+its lanes (runs top-r12 and lane-r5, ``make -f scripts/flat_timing.mk flat-timing``).
 The port registers themselves sit in a fence at the south edge and lie inside it.
 
 .. csv-table::
    :header: "Corner", "Minimum (ps)", "Maximum (ps)"
 
-   "SS, 0.63 V, 100 C", "572.3", "643.7"
-   "FF, 0.77 V", "418.3", "467.7"
+   "SS, 0.63 V, 100 C", "584.2", "615.5"
+   "FF, 0.77 V", "406.9", "464.2"
 
 The timing views of the block rest on the abstract SRAM models, so every timing
 figure that passes through an SRAM is an estimate.

@@ -406,19 +406,17 @@ Floorplan
 Outline
 -------
 
-The die is 1,233.5 x 252.7 um, a ratio of 4.9, and follows from the lane's
+The die is 1,230.5 x 252.7 um, a ratio of 4.9, and follows from the lane's
 outline. The eight lanes stand in one row along the north edge in column order,
 lane 0 at the west. Lane origins sit on a 0.432 um grid, on which the lanes' M5 pin
 tracks and placement sites line up with the top's, so the lane pitch is the lane
-width plus a 12 um channel rounded up to that grid, 152.496 um, and the channels
-are 12.37 um wide, 0.37 um over the 12 um limit. A pitch rounded down gave 11.93 um
-channels, but the same top then balanced its clock subtrees about 50 ps later and
-missed setup by 26 ps (runs top-r7 and top-r9). The row has 10.8 um of top rows at each end. From south to
+width plus a 12 um channel rounded down to that grid, 152.064 um, and the channels
+are 11.93 um wide. The row has 10.8 um of top rows at each end. From south to
 north, the core holds a 108 um strip of top logic and SRAMs, which is set by the
 84 um SRAMs, the 135 um lanes, and 5.4 um of rows along the north edge for the link
 port buffers. A core margin of 2.16 um on every side gives the die:
 
-* width 2 x (2.16 + 10.8) + 7 x 152.496 + 140.13 = 1,233.5 um
+* width 2 x (2.16 + 10.8) + 7 x 152.064 + 140.13 = 1,230.5 um
 * height 2 x 2.16 + 108 + 135 + 5.4 = 252.7 um
 
 All lanes are placed R0, so the ring output of each lane faces the input of the
@@ -486,7 +484,10 @@ output formatter in front of the ``res_`` and ``band_`` pins at the south center
 The relay
 stages for the far lanes sit along the strip under the lanes, and the ring and scan
 logic sits at the west end beside their pins. Every signal between a lane and the
-top is registered on both sides, within 20 um of its pin.
+top is registered on both sides, within 20 um of its pin. At the top, every register
+that a lane's ``pix_`` or ``band_`` pin reaches is fixed before placement within
+19 um of each such pin. A skid register of the first relay stage answers to its
+own data pin and to ``pix_valid``, so the low data bits sit between the two.
 
 Routing layers
 --------------
@@ -507,13 +508,15 @@ every lane within 650 ps, with at most 120 ps of skew across the block, at SS an
 FF. Lane 7's clock pin is about 1,250 um of wire from the corner, and no route to
 it is shorter. The top therefore runs one trunk from the corner to the middle of the
 strip and splits it there as an H-tree to the eight lanes' ``core_clk`` pins at the
-center of each lane's south edge. With the lane pins at 152.5 um spacing, the three
-levels of the tree branch by 305, 152.5 and 76 um, so every lane pin sees the same
+center of each lane's south edge. With the lane pins at 152.1 um spacing, the three
+levels of the tree branch by 304, 152 and 76 um, so every lane pin sees the same
 wire length and the same buffer sequence and the pins stay matched at both corners.
 Delay cells are not used to balance lanes, because their delay scales with the
 corner while the wire delay does not. The top's own flops and SRAMs are tapped from
 the same level of the tree, and SRAM clock pins join the register tree, not a
-separate macro tree.
+separate macro tree. A clock gate whose registers spread over more than 150 um
+(the ring bridge's commit gate) is tapped at the centre of the H-tree instead,
+because its own tree is three levels deeper than the others.
 
 .. csv-table::
    :header: "Part", "Budget at SS"
@@ -755,6 +758,6 @@ utilization and flops are still open.
    "lane utilization", "63%", "64%", "lane-p2"
    "top own cells", "25,000", "13,390", "top synthesis"
    "top own flops", "3,000", "not recorded", ""
-   "die", "1,215 x 240 um", "1,233.5 x 252.7 um", "top flow configuration"
+   "die", "1,215 x 240 um", "1,230.5 x 252.7 um", "top flow configuration"
    "top utilization", "59%", "about 57%, estimated", "`Sizes and margins`_"
    "block cells", "321,000", "about 340,000", "8 x 40,858 + 13,390"

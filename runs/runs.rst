@@ -24,6 +24,9 @@ top-r7      tpf_top   ECO          fb1f2eb     -26.1    -1340.7  +5.6     3 edge
 top-r8      tpf_top   GRT (failed) (working)   n/a      n/a      n/a      n/a      n/a       n/a
 top-r9      tpf_top   ECO          6d68033     -0.6     -1.5     +8.0     3 edges  0         not recorded 
 top-r10     tpf_top   ECO          c817c46     -0.5     -1.5     +8.0     3 edges  0         175,143 (57%)
+top-r11     tpf_top   ECO          f8c2fdd     +1.7     0        -12.6    2 edges  0         175,325 (58%)
+top-r12     tpf_top   ECO          1d3c37e     +1.8     0        +6.1     2 edges  0         175,325 (58%)
+top-r13     tpf_top   ECO          (working)   -28.0    -920.3   n/a      n/a      n/a       n/a
 =========== ========= ============ =========== ======== ======== ======== ======== ========= ==================
 
 Routed rows come from the flow's final report at SS (setup) and FF (hold), with the extracted parasitics of the
@@ -35,4 +38,4 @@ stage. The sign-off command's figures for these runs are in the records.
 ``signoff.csv`` is written by ``signoff run signoff/tpf_lane.toml --record`` (run lane-r5) and holds the figures
 that later runs are compared with.
 
-Records: ``lane_place.rst``, ``first_full_pass.rst``.
+Records: ``lane_place.rst``, ``first_full_pass.rst``, ``top_floorplan.rst``.
