@@ -167,9 +167,9 @@ foreach lane $lanes {
         $register setPlacementStatus FIRM
         dict lappend taken [$box yMin] [list $x [expr {$x + $width}]]
 
-        set reg_box [$register getBBox]
-        set cx [expr {([$reg_box xMin] + [$reg_box xMax]) / 2.0 / $dbu}]
-        set cy [expr {([$reg_box yMin] + [$reg_box yMax]) / 2.0 / $dbu}]
+        set register_box [$register getBBox]
+        set cx [expr {([$register_box xMin] + [$register_box xMax]) / 2.0 / $dbu}]
+        set cy [expr {([$register_box yMin] + [$register_box yMax]) / 2.0 / $dbu}]
         foreach pin $pins {
             lassign $pin px py
             set worst [expr {max($worst, abs($cx - $px) + abs($cy - $py))}]
