@@ -27,6 +27,7 @@ top-r10     tpf_top   ECO          c817c46     -0.5     -1.5     +8.0     3 edge
 top-r11     tpf_top   ECO          f8c2fdd     +1.7     0        -12.6    2 edges  0         175,325 (58%)
 top-r12     tpf_top   ECO          1d3c37e     +1.8     0        +6.1     2 edges  0         175,325 (58%)
 top-r13     tpf_top   ECO          (working)   -28.0    -920.3   n/a      n/a      n/a       n/a
+top-r14     tpf_top   CTS          (working)   n/a      n/a      n/a      n/a      n/a       n/a
 =========== ========= ============ =========== ======== ======== ======== ======== ========= ==================
 
 Routed rows come from the flow's final report at SS (setup) and FF (hold), with the extracted parasitics of the

@@ -4,9 +4,9 @@ Top floorplan: channels and relay reach
 
 The top's floorplan check failed on two rows in top-r10: channels of 12.37 um against 12 um, and relay
 registers up to 53.8 um from their lane pins against 20 um. top-r12 passes both on the routed, repaired top,
-and top-r11 and top-r13 are the steps beside it. All of them use lane-r5's abstract and views, and the RTL is
-that of the freeze. top-r12 is top-r11's routed database through the new ECO, and a run of 1d3c37e from the
-clock tree on, over top-r11's placement, gave the same figures to the tenth of a picosecond.
+and top-r11, top-r13 and top-r14 are the steps beside it. All of them use lane-r5's abstract and views, and
+the RTL is that of the freeze. top-r12 is top-r11's routed database through the new ECO, and a run of 1d3c37e
+from the clock tree on, over top-r11's placement, gave the same figures to the tenth of a picosecond.
 
 Channels
 ========
@@ -69,6 +69,12 @@ strings the later relay stages along the top of the strip (y 100 to 108 um, wher
 to 108 um), and their buses run on M6 beside the tree at 6 um under the pins. top-r13 moved the tree's row to
 16 um under the pins. Its balance target came out at 641.9 ps and the ECO left -28.0 ps of setup in its own
 timing, so the row stayed at 6 um. The run was stopped there, without its final report.
+
+The router writes the tree's double-width rule on M6 and M7 as taper at the least width and without its
+spacing, so the routed tree has neither the width nor the spacing that the estimates during the tree step
+assume. top-r14 kept the double spacing and dropped the double width. The estimates then priced the tree at
+its routed width, the balance target rose to 687.4 ps, and the run was stopped after the tree. The rule stays
+as it was, and the 40 ps are open.
 
 Figures
 =======
