@@ -48,6 +48,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_LIB_FAST) \
 
 # Setup for the steps that size or place cells
 export PRE_FLOORPLAN_TCL = $(FLOW_COMMON)/stage_setup.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/relay_registers.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/lane_lines.tcl
 export PRE_RESIZE_TCL = $(FLOW_COMMON)/stage_setup.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/link_buffers.tcl
@@ -57,9 +58,8 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/stage_setup.tcl
 # Floorplan
 # The die follows the lane: eight lanes with 12 um channels and 10.8 um of rows at each end, a strip of 108 um
 # for the top's logic and SRAMs below them and 5.4 um of rows above them for the link port buffers. Lane
-# origins keep to a 0.432 um grid, on which the lanes' M5 pin tracks and sites meet the top's. The pitch is
-# rounded up to it, which leaves 12.37 um channels: rounded down to 11.93 um, the same top balanced its clock
-# subtrees at 653 to 668 ps instead of 590 to 612 and missed setup by 26 ps.
+# origins keep to a 0.432 um grid, on which the lanes' M5 pin tracks and sites meet the top's, so the pitch is
+# rounded down to it and the channels come to 11.93 um.
 export REMOVE_ABC_BUFFERS = 1
 export TPF_CHANNEL = 12
 export TPF_END_ROOM = 10.8
@@ -68,7 +68,7 @@ export TPF_LINK_ROWS = 5.4
 export TPF_MARGIN = 2.16
 LANE_SIZE := $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(LANE_LEF) 2>/dev/null)
 export DIE_AREA := $(shell echo $(LANE_SIZE) | awk -v c=$(TPF_CHANNEL) -v e=$(TPF_END_ROOM) -v s=$(TPF_STRIP) \
-    -v l=$(TPF_LINK_ROWS) -v m=$(TPF_MARGIN) '{ g = 0.432; p = int(($$1 + c) / g + 0.999) * g; \
+    -v l=$(TPF_LINK_ROWS) -v m=$(TPF_MARGIN) '{ g = 0.432; p = int(($$1 + c) / g) * g; \
     printf "0 0 %.3f %.3f", 2 * (m + e) + 7 * p + $$1, 2 * m + s + $$2 + l }')
 export CORE_AREA := $(shell echo $(DIE_AREA) | awk -v m=$(TPF_MARGIN) '{ printf "%.3f %.3f %.3f %.3f", m, m, $$3 - m, $$4 - m }')
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
@@ -114,8 +114,9 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/stage_setup.tcl
 
-# ECO: the scan inputs of the top's own chains get held delay buffers ahead of the repair
-export ECO_PRE_REPAIR_TCL = $(TOP_FLOW_DIR)/eco_scan_inputs.tcl
+# ECO: the scan inputs of the top's own chains and the short arcs of input ports that miss hold get held
+# delay buffers ahead of the repair
+export ECO_PRE_REPAIR_TCL = $(TOP_FLOW_DIR)/eco_pre_repair.tcl
 
 # Final report: the supply mesh needs resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
