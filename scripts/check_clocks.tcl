@@ -8,16 +8,21 @@ check_begin clocks_[string tolower $corner]
 
 proc ps {seconds} { expr {$seconds * 1e12} }
 
-# Clock arrival at a register's clock pin, less the edge it comes from, in ps
+# Clock arrival at a clock pin at its active edge, less the time of that edge, in ps. A register clocked on the
+# falling edge is read at the fall, every other pin at the rise. Taking the later of the two edges instead
+# overstates the insertion by the slower fall of the tree's buffers (701.3 ps against 646.7 at SS on the top-r10
+# layout with lane-r6, where flat timing read 646.2).
 proc pin_latency {pin clock} {
-    set waveform [lmap edge [$clock waveform] {ps $edge}]
-    set rise [get_property $pin arrival_max_rise]
-    set fall [get_property $pin arrival_max_fall]
-    set latencies {}
-    if {$rise ne "" && $rise > -1e20} { lappend latencies [expr {$rise - [lindex $waveform 0]}] }
-    if {$fall ne "" && $fall > -1e20} { lappend latencies [expr {$fall - [lindex $waveform 1]}] }
-    if {[llength $latencies] == 0} { return "" }
-    return [tcl::mathfunc::max {*}$latencies]
+    lassign [lmap edge [$clock waveform] {ps $edge}] rise_edge fall_edge
+    if {[info exists ::falling_pins([get_full_name $pin])]} {
+        set arrival [get_property $pin arrival_max_fall]
+        set edge $fall_edge
+    } else {
+        set arrival [get_property $pin arrival_max_rise]
+        set edge $rise_edge
+    }
+    if {$arrival eq "" || $arrival <= -1e20} { return "" }
+    return [expr {$arrival - $edge}]
 }
 
 proc clock_of_port {port_name} {
@@ -31,6 +36,7 @@ proc clock_of_port {port_name} {
 
 # Clock pins of registers and SRAMs in a clock's domain, by instance prefix
 proc clock_sinks {clock prefix} {
+    foreach pin [all_registers -fall_clock $clock -clock_pins] { set ::falling_pins([get_full_name $pin]) 1 }
     set sinks {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         if {$prefix eq "" || [string match $prefix* [get_full_name $pin]]} { lappend sinks $pin }
