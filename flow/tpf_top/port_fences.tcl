@@ -62,6 +62,43 @@ if {[llength $members] < 70} {
     error "only [llength $members] registers found on the res_ and band_ pins"
 }
 
+# Registers that reach a net backward through at most depth gates
+proc driving_flops {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+            lappend found $inst
+        } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend found {*}[driving_flops [$input getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The output queue joins the fence. Synthesis folds res_ready's load enable into the queue's read mux, so
+# with the queue beside the SRAMs res_ready ran 70 um out to the mux and back, and missed setup by 77 ps
+# (run top-r15). Next to the result registers, the long wire moves to the SRAM side, which has a whole cycle.
+set result_registers {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^res_data} [$bterm getName]]} continue
+    lappend result_registers [driving_flop [$bterm getNet]]
+}
+set feeding {}
+foreach register [lsort -unique $result_registers] {
+    lappend feeding {*}[driving_flops [[$register findITerm D] getNet] 4]
+}
+set feeding [lsort -unique $feeding]
+if {[llength $feeding] < 300 || [llength $feeding] > 400} {
+    error "[llength $feeding] registers feed the result registers, not the output queue alone"
+}
+set members [lsort -unique [concat $members $feeding]]
+
 # 20 um deep, 10 um wider than the pins on each side
 set core_y [[$block getCoreArea] yMin]
 set region [odb::dbRegion_create $block south_ports]
@@ -69,4 +106,4 @@ odb::dbBox_create $region [expr {$x_min - 10 * $dbu}] $core_y [expr {$x_max + 10
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region south_ports]
 foreach inst $members { $group addInst $inst }
-puts "port fence: [llength $members] registers on the res_ and band_ pins"
+puts "port fence: [llength $members] registers on the res_ and band_ pins and the output queue ([llength $feeding])"
