@@ -29,6 +29,8 @@ top-r11     tpf_top   ECO          f8c2fdd     +1.7     0        -12.6    2 edge
 top-r12     tpf_top   ECO          1d3c37e     +1.8     0        +6.1     2 edges  0         175,325 (58%)
 top-r13     tpf_top   ECO          (working)   -28.0    -920.3   n/a      n/a      n/a       n/a
 top-r14     tpf_top   CTS          (working)   n/a      n/a      n/a      n/a      n/a       n/a
+top-r15     tpf_top   ECO          637a54a     -77.6    -24848.5 +13.1    69 edges 0         175,223 (58%)
+top-r16     tpf_top   ECO          54e21cc     +4.3     0        +5.1     1 edge   0         175,439 (58%)
 =========== ========= ============ =========== ======== ======== ======== ======== ========= ==================
 
 Routed rows come from the flow's final report at SS (setup) and FF (hold), with the extracted parasitics of the
@@ -40,4 +42,5 @@ stage. The sign-off command's figures for these runs are in the records.
 ``signoff.csv`` is written by ``signoff run signoff/tpf_lane.toml --record`` (run lane-r5) and holds the figures
 that later runs are compared with.
 
-Records: ``lane_place.rst``, ``first_full_pass.rst``, ``lane_boundary_fence.rst``, ``top_floorplan.rst``.
+Records: ``lane_place.rst``, ``first_full_pass.rst``, ``lane_boundary_fence.rst``, ``top_floorplan.rst``,
+``top_output_queue.rst``.
