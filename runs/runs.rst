@@ -31,6 +31,11 @@ top-r13     tpf_top   ECO          (working)   -28.0    -920.3   n/a      n/a   
 top-r14     tpf_top   CTS          (working)   n/a      n/a      n/a      n/a      n/a       n/a
 top-r15     tpf_top   ECO          637a54a     -77.6    -24848.5 +13.1    69 edges 0         175,223 (58%)
 top-r16     tpf_top   ECO          54e21cc     +4.3     0        +5.1     1 edge   0         175,439 (58%)
+top-r17     tpf_top   ECO          (branch)    -13.0    -439.0   +7.3     7 edges  0         175,470 (58%)
+top-r18     tpf_top   ECO          (branch)    -35.1    n/r      +2.0     15 edges 0         not recorded
+top-r19     tpf_top   ECO (failed) (branch)    -100.7   -3581.3  n/a      n/a      n/a       n/a
+top-r20     tpf_top   ECO          (branch)    -9.0     -269.4   +5.6     3 edges  0         175,403 (58%)
+top-r21     tpf_top   ECO          (branch)    -5.0     -40.0    +1.3     4 edges  0         175,565 (58%)
 =========== ========= ============ =========== ======== ======== ======== ======== ========= ==================
 
 Routed rows come from the flow's final report at SS (setup) and FF (hold), with the extracted parasitics of the
@@ -43,4 +48,4 @@ stage. The sign-off command's figures for these runs are in the records.
 that later runs are compared with.
 
 Records: ``lane_place.rst``, ``first_full_pass.rst``, ``lane_boundary_fence.rst``, ``top_floorplan.rst``,
-``top_output_queue.rst``.
+``top_output_queue.rst``, ``top_clock_rule.rst``.
