@@ -1,4 +1,5 @@
-# ECO on the top: held buffers ahead of the repair
+# ECO on the top: scan order and held buffers ahead of the repair
 
+source $::env(TOP_FLOW_DIR)/eco_scan_order.tcl
 source $::env(TOP_FLOW_DIR)/eco_scan_inputs.tcl
 source $::env(TOP_FLOW_DIR)/eco_port_hold.tcl
