@@ -101,7 +101,7 @@ signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
 	$(MAKE) ci-checks
-	$(MAKE) -j2 -f scripts/checks.mk check-clocks-routed
+	$(call own_check,clocks_routed,scripts/checks.mk,-j2 check-clocks-routed)
 
 signoff-lane:
 	$(SIGNOFF) run signoff/tpf_lane.toml
