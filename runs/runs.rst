@@ -36,6 +36,7 @@ top-r18     tpf_top   ECO          (branch)    -35.1    n/r      +2.0     15 edg
 top-r19     tpf_top   ECO (failed) (branch)    -100.7   -3581.3  n/a      n/a      n/a       n/a
 top-r20     tpf_top   ECO          (branch)    -9.0     -269.4   +5.6     3 edges  0         175,403 (58%)
 top-r21     tpf_top   ECO          (branch)    -5.0     -40.0    +1.3     4 edges  0         175,565 (58%)
+top-r22     tpf_top   ECO          8a3d9fd     +4.3     0        +5.4     1 edge   0         175,439 (58%)
 =========== ========= ============ =========== ======== ======== ======== ======== ========= ==================
 
 Routed rows come from the flow's final report at SS (setup) and FF (hold), with the extracted parasitics of the

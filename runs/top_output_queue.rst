@@ -48,3 +48,21 @@ top's floorplan, routing, flow-end checks pass. The lanes' ``core_clk`` pins see
 the port at SS, over the specification's budget of 420 ps for that part of the tree, as in top-r12; the
 insertion to every flop (640.2 ps) and the skew (42.7 ps) stay within their caps. Hold at FF in the final
 report is 5.1 ps, under the flow's 15 ps repair margin but positive.
+
+Scan order at the ECO (top-r22)
+===============================
+
+The first whole sign-off run of top-r16 failed the crossings check, and was then stopped by the machine running
+out of memory at 12 cores:
+
+::
+
+   fail synchroniser/u_ring_bridge.snapshot_acknowledge: ... stage 1 of 2 (u_ring_node.u_sync.stage1[1]) must
+   feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_3_0, u_ring_node.u_sync.stage2[1]
+
+The stitch keeps a synchronizer's first stage off the end of a chain, but here it was the last flop of the
+ring_clk segment of chain 35, where the lockup latch into the core_clk segment takes it on D. The placement of
+top-r16 ordered the segment differently from earlier runs. The ECO now swaps such a first stage with the flop
+ahead of it (flow/tpf_top/eco_scan_order.tcl), here its own second stage, and routes the three nets again.
+top-r22 is top-r16 with that ECO: crossings pass, the final report reads +4.3 ps of setup at SS and +5.4 ps of
+hold at FF, and flat timing is unchanged (``flat_timing_top-r22.txt``).
