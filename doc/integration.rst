@@ -110,14 +110,14 @@ sensor sequencer is:
 
 The range below is that of every register of the top's own logic, which holds the
 port registers, measured without derates by the flat timing of the routed top with
-its lanes (runs top-r12 and lane-r5, ``make -f scripts/flat_timing.mk flat-timing``).
+its lanes (runs top-r22 and lane-r6, ``make -f scripts/flat_timing.mk flat-timing``).
 The port registers themselves sit in a fence at the south edge and lie inside it.
 
 .. csv-table::
    :header: "Corner", "Minimum (ps)", "Maximum (ps)"
 
-   "SS, 0.63 V, 100 C", "584.2", "615.5"
-   "FF, 0.77 V", "406.9", "464.2"
+   "SS, 0.63 V, 100 C", "606.0", "640.2"
+   "FF, 0.77 V", "417.3", "480.6"
 
 The timing views of the block rest on the abstract SRAM models, so every timing
 figure that passes through an SRAM is an estimate.

@@ -16,16 +16,16 @@ tpf_lane,timed_endpoints,44100
 tpf_lane,wire_length_um,337346
 tpf_top,bench_batch_cycles,56
 tpf_top,bench_dropped,0
-tpf_top,cell_area_um2,3603.56
-tpf_top,core_area_um2,305334
-tpf_top,die_area_um2,311736
+tpf_top,cell_area_um2,3953.31
+tpf_top,core_area_um2,304583
+tpf_top,die_area_um2,310971
 tpf_top,excepted_endpoints,1381
 tpf_top,exceptions,24
-tpf_top,hold_slack_ns,-0.016855
+tpf_top,hold_slack_ns,-0.002848
 tpf_top,max_delays_ns,17.79
 tpf_top,period_ns,0.68
-tpf_top,power_mw,492.233
-tpf_top,setup_slack_ns,0.000185
-tpf_top,synth_cells,13961
+tpf_top,power_mw,492.959
+tpf_top,setup_slack_ns,0.003648
+tpf_top,synth_cells,13654
 tpf_top,timed_endpoints,21370
-tpf_top,wire_length_um,468640
+tpf_top,wire_length_um,499532
