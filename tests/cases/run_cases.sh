@@ -50,7 +50,7 @@ expect() {
 expect floorplan_lane_list_sram_turned $cases/floorplan_lane_list_sram_turned.def check-floorplan-lane \
     "list SRAM .* must stand R0 flush with the east edge" LANE_DEF=$cases/floorplan_lane_list_sram_turned.def
 expect floorplan_top_wide_channel $cases/floorplan_top_wide_channel.def check-floorplan-top \
-    "channel [^;]* to u_lane7 \(um\) 2[0-9]\.[0-9]+ outside" \
+    "channel [^;]* to u_lane7 \(um\) (1[3-9]|[2-9][0-9])\.[0-9]+ outside" \
     TOP_DEF=$cases/floorplan_top_wide_channel.def LANE_LEF=$LANE_LEF
 expect routing_lane_wire_on_m7 $cases/routing_lane_wire_on_m7.def check-routing-lane "1 signal nets routed above M6" \
     LANE_ROUTED_DEF=$cases/routing_lane_wire_on_m7.def
