@@ -44,3 +44,8 @@ uncertainty_ns = [0.008, 0.020]
 [[goal]]
 figure = "bench_batch_cycles"
 max = 56
+
+# Outline at RTL freeze: 11,920 um2 of cells and SRAMs after the scan swap at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18920

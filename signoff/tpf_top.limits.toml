@@ -86,3 +86,8 @@ max = 56
 [[goal]]
 figure = "bench_dropped"
 max = 0
+
+# Outline at RTL freeze: eight lane outlines in a row with 12 um channels over the top's strip
+[[goal]]
+figure = "die_area_um2"
+max = 311000
