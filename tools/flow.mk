@@ -65,19 +65,40 @@ define timing_view
 		$(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/common/views.tcl' > $(4)/$(1)_$(2).log 2>&1
 endef
 
+# Hand-off session on a routed level, one corner or mode a session. $(2) is the script, $(3) its variables, $(4)
+# the build tree of the run that made the database and $(5) the log.
+HANDOFF_THREADS ?= 4
+define handoff_session
+	bash -c '. $(4)/$(1)/objects/asap7/$(1)/base/vars.sh && $(3) \
+		$(LAYOUT_EXE) -exit -no_init -threads $(HANDOFF_THREADS) $(2)' > $(5) 2>&1 || (tail -20 $(5); exit 1)
+endef
+
 # ECO on a routed level, then the flow's finish step again from the repaired database; $(2) and $(3) are the
 # setup and hold margins of the repair in ps and $(4), where given, the level's shift-mode constraints for a
 # hold-only pass ahead of the one in the layout constraints.
 define eco_pass
+	$(call extract,$(1),$(basename $(2)))
 	bash -c '. $(call level_objects,$(1))/vars.sh && ECO_IN=$(2) ECO_OUT=$(3) ECO_SDC=$(4) ECO_HOLD_ONLY=$(5) \
-		ECO_SETUP_MARGIN=$(6) ECO_HOLD_MARGIN=$(7) \
+		ECO_SETUP_MARGIN=$(6) ECO_HOLD_MARGIN=$(7) ECO_SPEF=$(call level_results,$(1))/$(basename $(2)).spef \
 		$(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/common/eco.tcl' > $(call level_logs,$(1))/eco_$(3).log 2>&1 \
 		|| (tail -20 $(call level_logs,$(1))/eco_$(3).log; exit 1)
-	grep '^eco:\|^worst slack\|^tns' $(call level_logs,$(1))/eco_$(3).log
+	grep '^eco:\|^worst slack\|^tns\|^port reference' $(call level_logs,$(1))/eco_$(3).log
 endef
 
 define eco
 	$(if $(4),$(call eco_pass,$(1),5_route.odb,5_eco_shift,$(CURDIR)/$(4),1,0,$(3)))
 	$(call eco_pass,$(1),$(if $(4),5_eco_shift.odb,5_route.odb),6_1_fill,$$SDC_FILE,0,$(2),$(3))
 	$(call orfs,$(1)) do-6_final.sdc do-6_report do-gds
+	$(call extract,$(1),6_final)
+endef
+
+# Parasitics of a routed stage from its DEF, $(2) is the stage's stem. The router's own extraction gave the top's
+# clock H-tree about 11% less capacitance than sign-off's and its flops 40 ps less clock latency at FF, so this
+# step runs OpenROAD's extractor on the DEF with the kit's via resistances, as sign-off does, and its SPEF takes
+# the place of the router's.
+define extract
+	bash -c '. $(call level_objects,$(1))/vars.sh && DEF=$(call level_results,$(1))/$(2).def \
+		SPEF=$(call level_results,$(1))/$(2).spef \
+		openroad -no_splash -no_init -exit -threads $(THREADS) flow/common/extract.tcl' \
+		> $(call level_logs,$(1))/extract_$(2).log 2>&1 || (tail -20 $(call level_logs,$(1))/extract_$(2).log; exit 1)
 endef
