@@ -22,7 +22,8 @@ module tpf_band_control (
     // lane activity
     input  wire        busy_any,
     input  wire        pending_any,
-    input  wire        readout_finished,
+    input  wire        readout_last_offered,
+    input  wire        pix_ready,
 
     // counted events
     input  wire        accepted,
@@ -64,11 +65,39 @@ module tpf_band_control (
     assign draining = state == DRAIN;
     assign readout_start = (state == DRAIN) & (drain_age == 2'd3) & ~busy_any & ~pending_any;
 
+    // The read-out ends when the port takes its 80th result. Both next states of band_done and of the state are
+    // formed from registers, and pix_ready only selects between them in front of the register.
+    reg  [1:0] state_wait;
+    reg  [1:0] state_ready;
+
+    always @(*) begin
+        state_wait = state;
+        if (band_start_seen)
+            state_wait = OPEN;
+        else if (close)
+            state_wait = DRAIN;
+        else if (readout_start)
+            state_wait = READOUT;
+        state_ready = state_wait;
+        if (!band_start_seen && !close && !readout_start && readout_last_offered)
+            state_ready = IDLE;
+        if (reset) begin
+            state_wait = IDLE;
+            state_ready = IDLE;
+        end
+    end
+
+    wire band_done_wait = reset | (~band_start & band_done);
+    wire band_done_ready = reset | (~band_start & (band_done | readout_last_offered));
+
+    always @(posedge clk) begin
+        state <= pix_ready ? state_ready : state_wait;
+        band_done <= pix_ready ? band_done_ready : band_done_wait;
+    end
+
     // band sequence
     always @(posedge clk) begin
         if (reset) begin
-            state <= IDLE;
-            band_done <= 1'b1;
             band_start_seen <= 1'b0;
             link_was_up <= 1'b0;
             drain_age <= 2'd0;
@@ -77,19 +106,7 @@ module tpf_band_control (
         end else begin
             band_start_seen <= band_start;
             link_was_up <= link_up;
-            if (band_start)
-                band_done <= 1'b0;
-            else if (readout_finished)
-                band_done <= 1'b1;
             exposure_open <= exposure_open_next;
-            if (band_start_seen)
-                state <= OPEN;
-            else if (close)
-                state <= DRAIN;
-            else if (readout_start)
-                state <= READOUT;
-            else if (readout_finished)
-                state <= IDLE;
             if (state != DRAIN)
                 drain_age <= 2'd0;
             else if (drain_age != 2'd3)

@@ -122,7 +122,7 @@ module tpf_lane #(
     wire        exposure_open;
     wire        draining;
     wire        readout_start;
-    wire        readout_finished;
+    wire        readout_last_offered;
     wire        readout_active;
     wire        rx_reset_flag;
     wire        flush;
@@ -163,7 +163,8 @@ module tpf_lane #(
         .flush              (flush),
         .busy_any           (busy_any),
         .pending_any        (pending_any),
-        .readout_finished   (readout_finished),
+        .readout_last_offered (readout_last_offered),
+        .pix_ready          (pix_ready),
         .accepted           (accepted),
         .drop_full          (drop_full),
         .drop_outside       (drop_outside),
@@ -514,7 +515,7 @@ module tpf_lane #(
         .pix_data      (pix_data),
         .pix_ready     (pix_ready),
         .active        (readout_active),
-        .finished      (readout_finished)
+        .last_offered  (readout_last_offered)
     );
 
     // ring registers

@@ -1,6 +1,7 @@
 // Result read-out: reads the tracker for pixels 0 to 79 in order, up to four reads ahead of the port, and
 // sends one 47-bit result per pixel. A pixel still fresh sends an empty result. The output register has a
-// skid register beside it, so pix_ready steers only these two and never the reads.
+// skid register beside it, so pix_ready never steers the reads. Each register that pix_ready steers has both
+// next states formed from registers, and pix_ready only selects between them.
 module tpf_readout (
     input  wire        clk,
     input  wire        reset,
@@ -16,7 +17,7 @@ module tpf_readout (
     output reg  [46:0] pix_data,
     input  wire        pix_ready,
     output reg         active,
-    output wire        finished
+    output wire        last_offered
 );
 
     reg  [6:0]  issue_pixel;
@@ -37,8 +38,6 @@ module tpf_readout (
     reg         skid_valid;
     reg  [46:0] skid_data;
 
-    wire        transfer = pix_valid & pix_ready;
-    wire        output_free = ~pix_valid | pix_ready;
     wire        pop = (queued != 3'd0) & ~skid_valid;
     wire        push = stage2_valid;
     wire        issue = read_request & read_grant;
@@ -50,18 +49,12 @@ module tpf_readout (
     // read pipeline
     always @(posedge clk) begin
         if (reset) begin
-            active <= 1'b0;
             issue_pixel <= 7'd0;
             issue_done <= 1'b0;
             credits <= 3'd4;
-            sent <= 7'd0;
             stage1_valid <= 1'b0;
             stage2_valid <= 1'b0;
         end else begin
-            if (start)
-                active <= 1'b1;
-            else if (finished)
-                active <= 1'b0;
             if (start) begin
                 issue_pixel <= 7'd0;
                 issue_done <= 1'b0;
@@ -73,10 +66,6 @@ module tpf_readout (
                 credits <= 3'd4;
             else
                 credits <= credits - {2'd0, issue} + {2'd0, pop};
-            if (start)
-                sent <= 7'd0;
-            else if (transfer)
-                sent <= sent + 7'd1;
             stage1_valid <= issue;
             stage2_valid <= stage1_valid;
         end
@@ -97,7 +86,18 @@ module tpf_readout (
         stage2_fresh <= stage1_fresh;
     end
 
-    assign finished = active & transfer & (sent == 7'd79);
+    // The 80th result is on the port, and the read-out ends when it is taken.
+    assign last_offered = active & pix_valid & (sent == 7'd79);
+
+    wire       active_wait = ~reset & (start | active);
+    wire       active_ready = ~reset & (start | (active & ~last_offered));
+    wire [6:0] sent_wait = (reset | start) ? 7'd0 : sent;
+    wire [6:0] sent_ready = (reset | start) ? 7'd0 : sent + {6'd0, pix_valid};
+
+    always @(posedge clk) begin
+        active <= pix_ready ? active_ready : active_wait;
+        sent <= pix_ready ? sent_ready : sent_wait;
+    end
 
     // result queue
     wire [46:0] result = stage2_fresh ? {stage2_pixel, rx_reset_flag, 1'b1, 38'd0}
@@ -125,23 +125,18 @@ module tpf_readout (
     end
 
     // output and skid registers
-    always @(posedge clk) begin
-        if (reset) begin
-            pix_valid <= 1'b0;
-            skid_valid <= 1'b0;
-        end else if (output_free) begin
-            pix_valid <= skid_valid | pop;
-            skid_valid <= 1'b0;
-        end else if (pop) begin
-            skid_valid <= 1'b1;
-        end
-    end
+    wire [46:0] next_out = skid_valid ? skid_data : queue_head;
+    wire        pix_valid_ready = ~reset & (skid_valid | pop);
+    wire        pix_valid_wait = ~reset & (pix_valid | skid_valid | pop);
+    wire        skid_valid_wait = ~reset & pix_valid & (skid_valid | pop);
+    wire [46:0] pix_data_wait = pix_valid ? pix_data : next_out;
+    wire [46:0] skid_data_wait = (pix_valid & pop) ? queue_head : skid_data;
 
     always @(posedge clk) begin
-        if (output_free)
-            pix_data <= skid_valid ? skid_data : queue_head;
-        if (!output_free && pop)
-            skid_data <= queue_head;
+        pix_valid <= pix_ready ? pix_valid_ready : pix_valid_wait;
+        skid_valid <= ~pix_ready & skid_valid_wait;
+        pix_data <= pix_ready ? next_out : pix_data_wait;
+        skid_data <= pix_ready ? skid_data : skid_data_wait;
     end
 
 endmodule

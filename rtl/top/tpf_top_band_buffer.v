@@ -61,10 +61,7 @@ module tpf_top_band_buffer (
 
     wire last_zone = (row == 2'd3) & (lane == 3'd7) & (column_in_lane == 5'd19);
     wire issue = issuing & (outstanding != 3'd4);
-    wire load = ~res_valid | res_ready;
     reg  queue_any;
-    wire pop = load & queue_any;
-    wire done_beat = res_valid & res_ready & res_last;
     reg  done;
 
     reg read_valid;
@@ -252,45 +249,52 @@ module tpf_top_band_buffer (
 
     wire [64:0] head = queue[queue_read*65 +: 65];
 
-    // Both next counts are formed ahead of res_ready, which then only selects one, so that the port's 300 ps
-    // budget is not spent on the adders.
+    // Every register that res_ready steers gets both its next states from registers alone, and res_ready only
+    // selects between them in front of the register. The port's budget then covers one select, and its setup
+    // and hold windows no longer share the queue's adders.
     wire [2:0] outstanding_held = outstanding + {2'd0, issue};
     wire [2:0] outstanding_popped = outstanding_held - 3'd1;
     wire [2:0] queue_count_held = queue_count + {2'd0, data_valid};
     wire [2:0] queue_count_popped = queue_count_held - 3'd1;
+    wire [1:0] queue_read_next = queue_read + 2'd1;
+
+    // next states with res_ready high
+    wire       pop_ready = queue_any;
+    wire [2:0] outstanding_ready = reset ? 3'd0 : (pop_ready ? outstanding_popped : outstanding_held);
+    wire [2:0] queue_count_ready = reset ? 3'd0 : (pop_ready ? queue_count_popped : queue_count_held);
+    wire       queue_any_ready = ~reset & (pop_ready ? (queue_count_popped != 3'd0) : (queue_count_held != 3'd0));
+    wire [1:0] queue_read_ready = reset ? 2'd0 : (pop_ready ? queue_read_next : queue_read);
+    wire       res_valid_ready = ~reset & queue_any;
+    wire       res_last_ready = ~reset & head[64];
+    wire       done_ready = ~reset & res_valid & res_last;
+    wire [63:0] res_data_ready = head[63:0];
+
+    // next states with res_ready low
+    wire       pop_wait = queue_any & ~res_valid;
+    wire [2:0] outstanding_wait = reset ? 3'd0 : (pop_wait ? outstanding_popped : outstanding_held);
+    wire [2:0] queue_count_wait = reset ? 3'd0 : (pop_wait ? queue_count_popped : queue_count_held);
+    wire       queue_any_wait = ~reset & (pop_wait ? (queue_count_popped != 3'd0) : (queue_count_held != 3'd0));
+    wire [1:0] queue_read_wait = reset ? 2'd0 : (pop_wait ? queue_read_next : queue_read);
+    wire       res_valid_wait = ~reset & (res_valid | queue_any);
+    wire       res_last_wait = ~reset & (res_valid ? res_last : head[64]);
+    wire [63:0] res_data_wait = res_valid ? res_data : head[63:0];
+
+    always @(posedge clk) begin
+        outstanding <= res_ready ? outstanding_ready : outstanding_wait;
+        queue_count <= res_ready ? queue_count_ready : queue_count_wait;
+        queue_any <= res_ready ? queue_any_ready : queue_any_wait;
+        queue_read <= res_ready ? queue_read_ready : queue_read_wait;
+        res_valid <= res_ready ? res_valid_ready : res_valid_wait;
+        res_last <= res_ready ? res_last_ready : res_last_wait;
+        done <= res_ready & done_ready;
+        res_data <= res_ready ? res_data_ready : res_data_wait;
+    end
 
     always @(posedge clk) begin
         if (reset) begin
-            outstanding <= 3'd0;
-            queue_count <= 3'd0;
-            queue_any <= 1'b0;
             queue_write <= 2'd0;
-            queue_read <= 2'd0;
-            res_valid <= 1'b0;
-            res_last <= 1'b0;
-            done <= 1'b0;
-        end else begin
-            outstanding <= pop ? outstanding_popped : outstanding_held;
-            queue_count <= pop ? queue_count_popped : queue_count_held;
-            queue_any <= pop ? (queue_count_popped != 3'd0) : (queue_count_held != 3'd0);
-            if (data_valid) begin
-                queue_write <= queue_write + 2'd1;
-            end
-            if (pop) begin
-                queue_read <= queue_read + 2'd1;
-            end
-            if (load) begin
-                res_valid <= queue_any;
-                res_last <= head[64];
-            end
-            done <= done_beat;
-        end
-    end
-
-    // res_ready only steers the output register, to keep the port path short
-    always @(posedge clk) begin
-        if (load) begin
-            res_data <= head[63:0];
+        end else if (data_valid) begin
+            queue_write <= queue_write + 2'd1;
         end
     end
 
