@@ -37,10 +37,19 @@ set_input_delay -clock rx_clk -clock_fall -min 220 -add_delay $link_inputs
 # the skew between the lane's mean clock arrival and the top's.
 set core_inputs [get_ports {pix_ready band_start}]
 set core_outputs [get_ports {pix_data[*] pix_valid band_done}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 340 $core_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 340 $core_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 $core_outputs
+# Where the flow defines port_reference, a session with both corners loaded takes the late budgets from the slow
+# corner's reference and the early ones from the fast corner's, as a session of one corner does.
+if {[info commands port_reference] ne ""} {
+    set core_late [port_reference core_clk slow]
+    set core_early [port_reference core_clk fast]
+} else {
+    set core_late [at_mean_arrival core_clk]
+    set core_early $core_late
+}
+set_input_delay {*}$core_late -max 340 $core_inputs
+set_input_delay {*}$core_early -min 0 $core_inputs
+set_output_delay {*}$core_late -max 340 $core_outputs
+set_output_delay {*}$core_early -min 0 $core_outputs
 
 # Register ring
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]

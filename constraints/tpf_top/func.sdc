@@ -45,18 +45,28 @@ foreach lane {0 1 2 3 4 5 6 7} {
     set_input_delay -clock lane${lane}_rx_clk -clock_fall -min 220 -add_delay $link
 }
 
+# Budgets of the core_clk ports count from the registers' mean clock arrival. Where the flow defines
+# port_reference, a session with both corners loaded takes the late budgets from the slow corner's reference and
+# the early ones from the fast corner's, as a session of one corner does.
+if {[info commands port_reference] ne ""} {
+    set core_late [port_reference core_clk slow]
+    set core_early [port_reference core_clk fast]
+} else {
+    set core_late [at_mean_arrival core_clk]
+    set core_early $core_late
+}
+
 # Result stream
-set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 300 [get_ports res_ready]
-set_input_delay {*}$core -min 0 [get_ports res_ready]
-set_output_delay {*}$core -max 300 [get_ports {res_data[*] res_valid}]
-set_output_delay {*}$core -min 0 [get_ports {res_data[*] res_valid}]
+set_input_delay {*}$core_late -max 300 [get_ports res_ready]
+set_input_delay {*}$core_early -min 0 [get_ports res_ready]
+set_output_delay {*}$core_late -max 300 [get_ports {res_data[*] res_valid}]
+set_output_delay {*}$core_early -min 0 [get_ports {res_data[*] res_valid}]
 
 # Band control
-set_input_delay {*}$core -max 340 [get_ports {band_start band_index[*]}]
-set_input_delay {*}$core -min 0 [get_ports {band_start band_index[*]}]
-set_output_delay {*}$core -max 340 [get_ports band_ready]
-set_output_delay {*}$core -min 0 [get_ports band_ready]
+set_input_delay {*}$core_late -max 340 [get_ports {band_start band_index[*]}]
+set_input_delay {*}$core_early -min 0 [get_ports {band_start band_index[*]}]
+set_output_delay {*}$core_late -max 340 [get_ports band_ready]
+set_output_delay {*}$core_early -min 0 [get_ports band_ready]
 
 # Register ring, its reset included
 set ring [at_mean_arrival ring_clk]

@@ -1,7 +1,8 @@
-# ECO on the routed database: repair the setup and hold misses that extraction shows, at both corners, and route
-# again only the nets of the cells that the repair added, resized or moved. One pass times one mode. The flow runs
-# a hold-only pass in shift from 5_route.odb and then a pass in the layout constraints that writes 6_1_fill.odb,
-# so that the finish step makes the final views from it and a rerun starts from the same database.
+# ECO on the routed database: repair the setup and hold misses that sign-off's extraction shows, at both
+# corners, and route again only the nets of the cells that the repair added, resized or moved. One pass times one
+# mode. The flow runs a hold-only pass in shift from 5_route.odb and then a pass in the layout constraints that
+# writes 6_1_fill.odb, so that the finish step makes the final views from it and a rerun starts from the same
+# database.
 
 # Libraries of both corners
 define_corners slow fast
@@ -14,17 +15,14 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_COMMON)/stage_setup.tcl
 
-# Parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_in.spef
-write_spef $spef
+# Parasitics of the routed wires, extracted from the stage's DEF as sign-off extracts them
 foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-# Port budgets follow the tree, as after clock tree synthesis
+# Port budgets follow the tree, each corner's from its own reference, as in sign-off's sessions
 set ::clock_tree_built 1
+source $::env(FLOW_COMMON)/port_reference.tcl
 read_sdc $::env(ECO_SDC)
 if {[info exists ::env(LOCKUP_SDC)]} { source $::env(LOCKUP_SDC) }
 set_propagated_clock [all_clocks]
@@ -53,6 +51,11 @@ if {$::env(ECO_HOLD_ONLY)} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 } else {
     repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100
+}
+
+# A level's own edits after the repair, such as held buffers that the repair would undo
+if {!$::env(ECO_HOLD_ONLY) && [info exists ::env(ECO_POST_REPAIR_TCL)] && $::env(ECO_POST_REPAIR_TCL) ne ""} {
+    source $::env(ECO_POST_REPAIR_TCL)
 }
 detailed_placement
 check_placement
@@ -84,16 +87,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Timing of the new wires, read the same way as before the repair
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
-puts "eco: after repair"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
+# The repaired wires are timed by the final report, from their own extraction
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+write_def $::env(RESULTS_DIR)/$::env(ECO_OUT).def
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/$::env(ECO_OUT).sdc

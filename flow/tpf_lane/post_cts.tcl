@@ -115,8 +115,9 @@ set_dont_touch $sync_buffers
 puts "synchronizers: [llength $sync_buffers] hold buffers on first stages"
 detailed_placement
 
-# Port delays now count from the registers' mean clock arrival
+# Port delays now count from the registers' mean clock arrival, each corner's own
 set ::clock_tree_built 1
+source $::env(FLOW_COMMON)/port_reference.tcl
 read_sdc $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -114,9 +114,11 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/stage_setup.tcl
 
-# ECO: the scan inputs of the top's own chains and the short arcs of input ports that miss hold get held
-# delay buffers ahead of the repair
+# ECO: the scan inputs of the top's own chains get held delay buffers ahead of the repair, and the input port
+# paths under 6 ps of hold at FF after it
 export ECO_PRE_REPAIR_TCL = $(TOP_FLOW_DIR)/eco_pre_repair.tcl
+export ECO_POST_REPAIR_TCL = $(TOP_FLOW_DIR)/eco_port_hold.tcl
+export ECO_PORT_HOLD_MARGIN = 6
 
 # Final report: the supply mesh needs resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl

@@ -2,4 +2,3 @@
 
 source $::env(TOP_FLOW_DIR)/eco_scan_order.tcl
 source $::env(TOP_FLOW_DIR)/eco_scan_inputs.tcl
-source $::env(TOP_FLOW_DIR)/eco_port_hold.tcl

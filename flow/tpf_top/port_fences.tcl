@@ -1,5 +1,6 @@
 # Port fence: the registers on the res_ and band_ pins stand in a band above them at the south edge. Spread
-# over the top, their output paths took five repeaters and missed the 300 ps budget.
+# over the top, their output paths took five repeaters and missed the 300 ps budget. Every register that res_ready
+# steers joins them, since synthesis puts up to four gates between the pin and such a register.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,6 +54,8 @@ foreach bterm [$block getBTerms] {
         set flop [driving_flop $net]
         if {$flop eq ""} { error "no register drives [$bterm getName]" }
         lappend members $flop
+    } elseif {[$bterm getName] eq "res_ready"} {
+        lappend members {*}[loading_flops $net 4]
     } else {
         lappend members {*}[loading_flops $net 1]
     }

@@ -3,8 +3,9 @@
 global block dbu
 source $::env(TOP_FLOW_DIR)/place_util.tcl
 
-# Port delays now count from the registers' mean clock arrival
+# Port delays now count from the registers' mean clock arrival, each corner's own
 set ::clock_tree_built 1
+source $::env(FLOW_COMMON)/port_reference.tcl
 read_sdc $::env(TPF_SDC)
 set_propagated_clock [all_clocks]
 
