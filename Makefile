@@ -97,6 +97,14 @@ routed-image-lane:
 clean-lane:
 	rm -rf $(call level_work,tpf_lane)
 
+# Hand-off views for chip integration, and their checks
+.PHONY: handoff check-handoff
+handoff:
+	$(MAKE) --no-print-directory -f scripts/handoff.mk handoff
+
+check-handoff:
+	$(MAKE) --no-print-directory -f scripts/handoff.mk check-handoff
+
 # Small copies of the layout pictures for runs/, with 64 colours
 .PHONY: pictures
 pictures: routed-image-lane routed-image-top image-top
