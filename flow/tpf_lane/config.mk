@@ -59,8 +59,12 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # Power grid
 # M5 straps come in pairs 0.12 um wide, 0.072 um apart; pins on the north and south edges keep clear of them.
+# They stand every 2.7 um, half the M6 pitch: the M2 rails (18 nm) carry a cell's current to the nearest M5 strap,
+# and with straps every 5.4 um a large clock buffer's VSS dropped 1.05 to 1.20% (runs lane-r7 and lane-r8),
+# over the lane's 1.0%.
 export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
 export LANE_STRAP_PITCH = 5.4
+export LANE_M5_STRAP_PITCH = 2.7
 export LANE_M5_STRAP_START = 1.5
 export LANE_M5_STRAP_WIDTH = 0.12
 export LANE_M5_STRAP_SPACING = 0.072

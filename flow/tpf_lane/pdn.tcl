@@ -11,7 +11,7 @@ define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M5 -width $::env(LANE_M5_STRAP_WIDTH) -spacing $::env(LANE_M5_STRAP_SPACING) \
-    -pitch $::env(LANE_STRAP_PITCH) -offset $::env(LANE_M5_STRAP_START)
+    -pitch $::env(LANE_M5_STRAP_PITCH) -offset $::env(LANE_M5_STRAP_START)
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(LANE_STRAP_PITCH) -offset 0.513
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}

@@ -8,7 +8,7 @@ set pitch 0.48
 
 # North and south pins run on M5 and must stay clear of the M5 strap pairs of the power grid.
 proc clear_of_straps {x} {
-    set strap_pitch $::env(LANE_STRAP_PITCH)
+    set strap_pitch $::env(LANE_M5_STRAP_PITCH)
     set phase [expr {fmod($x - $::env(LANE_M5_STRAP_START), $strap_pitch)}]
     if {$phase < 0} { set phase [expr {$phase + $strap_pitch}] }
     return [expr {$phase > $::env(LANE_M5_STRAP_SPAN) + 0.15 && $phase < $strap_pitch - 0.15}]

@@ -54,8 +54,13 @@ foreach entry $::sram_clock_pins {
     }
     if {$best eq ""} { error "no leaf of the $port tree for $inst_name" }
     $pin connect [[$best findITerm A] getNet]
+
+    # The buffer stands 3 um out from the SRAM's pin edge. At the end of the row beside the SRAM its rails are fed
+    # from one side, and static drop on VSS reached 1.05% there (run lane-r7), over the lane's 1.0%.
+    set macro_box [[$block findInst $inst_name] getBBox]
+    set outward [expr {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 3.0 : -3.0}]
     insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $inst_name/clk] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -location [list [expr {double($x) / $dbu + $outward}] [expr {double($y) / $dbu}]] \
         -buffer_name sram_clkbuf -net_name sram_clk
     puts [format "clock tree: %s beside leaf %s, %.1f um away" $inst_name [$best getName] \
         [expr {$best_distance / double($dbu)}]]
