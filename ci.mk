@@ -94,7 +94,9 @@ ci-equivalence:
 	$(MAKE) equivalence-lane
 	$(MAKE) equivalence-top
 
-# Every level rebuilt from a clean checkout to GDS, then one whole sign-off run a level, lane first
+# Every level rebuilt from a clean checkout to GDS, then one whole sign-off run a level, lane first. A release
+# run passes SIGNOFF_ARGS=--record, which writes runs/signoff.csv for later runs to be compared with.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) clean-lane clean-top
 	$(MAKE) ci-layout
@@ -104,7 +106,7 @@ signoff:
 	$(call own_check,clocks_routed,scripts/checks.mk,-j2 check-clocks-routed)
 
 signoff-lane:
-	$(SIGNOFF) run signoff/tpf_lane.toml
+	$(SIGNOFF) run signoff/tpf_lane.toml $(SIGNOFF_ARGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/tpf_top.toml
+	$(SIGNOFF) run signoff/tpf_top.toml $(SIGNOFF_ARGS)

@@ -197,6 +197,31 @@ proc run_session {} {
     puts "drivers without parasitics, by pin: [expr {[dict size $unannotated] ? $unannotated : {none}}]"
 
     # Constraints
+    # The top's port budgets count from the mean clock arrival of the top's own registers, as in its sign-off,
+    # where the lanes are macros. Here the lanes' flops would outnumber them, so the constraints take their
+    # reference from the top's registers alone, at the one corner that this session loads.
+    proc ::port_reference {clock corner} {
+        set times {}
+        if {[info commands ::clock_arrival::sinks] ne ""} {
+            dict for {loaded pins} [::clock_arrival::sinks $clock] {
+                dict for {pin time} $pins {
+                    if {![string match u_lane* [get_full_name $pin]]} { lappend times [list [get_full_name $pin] $pin $time] }
+                }
+            }
+        } else {
+            lassign [::clock_arrival::measure $clock] name pins means
+            dict for {pin corners} $pins {
+                if {[string match u_lane* [sta::get_full_name $pin]]} continue
+                set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+                if {![dict exists $rising $name]} continue
+                lappend times [list [sta::get_full_name $pin] $pin [lindex [dict get $rising $name] 1]]
+            }
+        }
+        if {![llength $times]} { stop "no register of the top's own sees $clock" }
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $times { lindex $entry 2 }]] / [llength $times]}]
+        set ranked [lmap entry $times { list [expr {abs([lindex $entry 2] - $mean)}] {*}[lrange $entry 0 1] }]
+        return [list -clock $clock -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+    }
     set ::clock_tree_built 1
     if {[catch {uplevel #0 [list read_sdc $top_sdc]} message]} { stop "cannot read $top_sdc: $message" }
     set applied 0
