@@ -4,7 +4,7 @@ global tpf_sram_clock_pins
 source $::env(TOP_FLOW_DIR)/place_util.tcl
 set trunk_cell BUFx16f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
-set trunk_step [expr {[info exists ::env(EXP_STEP)] ? $::env(EXP_STEP) : 250.0}]
+set trunk_step $::env(TPF_TRUNK_STEP)
 
 # Lanes in column order and the net that reaches all their core_clk pins
 set lanes [lanes_in_order]
@@ -81,6 +81,7 @@ set wide_gate_spread 150.0
 set ::tpf_sram_clock_pins {}
 set lane_sinks [lrepeat 8 {}]
 set gate_sinks [lrepeat 4 {}]
+
 set centre_gate_sinks {}
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getInst] getMaster] eq [[lindex $lanes 0] getMaster]} continue
@@ -176,8 +177,11 @@ for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
     lappend trunk $inst
 }
 
-# Double width and spacing on the trunk and H-tree, which the sizers leave alone
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Double spacing on the trunk and H-tree, which the sizers leave alone. M6 and M7 take only widths of 32, 160,
+# 288, 416 and 544 nm, so a double width (64 nm) is not legal there, and the router laid such a rule's wires at
+# 32 nm without its spacing (top-r12 to top-r16). The rule keeps the least width and doubles the spacing, which
+# the router keeps and the tree's estimates then price as routed.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 set trunk_nets [list [$root_net getName]]
 set tree [concat $trunk [list $west $east $west_arm $east_arm] $pair_level $lane_level]
 foreach inst $tree {
@@ -238,6 +242,9 @@ foreach {kind loads} [list ring_tap $ring_sinks ring_gate_tap $ring_gates] {
     set tap [buffer clk_$kind $loads $ring_x $ring_y $tap_cell]
     lappend taps [[[$tap findITerm Y] getNet] getName]
 }
+
+# The tree below the taps is routed on M6 and M7 at the least width, and its builder prices wires so
+set_wire_rc -clock -layers {M6 M7}
 
 set ::env(CTS_ARGS) [list -clk_nets [lsort -unique $taps] -sink_clustering_enable -repair_clock_nets -max_skew 20 \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}]

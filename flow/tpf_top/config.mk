@@ -102,6 +102,10 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree: the trunk and H-tree by script, the tree builder only below the taps
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
+# Trunk buffers every 125 um at most. A step of 250 um took 76 to 109 ps at SS, mostly in the wire's own RC,
+# which grows with the square of the step. With sign-off's extraction, steps of 125 um put the lane pins at 452 to
+# 465 ps (top-r26) and steps of 170 um at 458 to 469 ps (top-r31).
+export TPF_TRUNK_STEP = 125
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 
@@ -115,10 +119,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/stage_setup.tcl
 
 # ECO: the scan inputs of the top's own chains get held delay buffers ahead of the repair, and the input port
-# paths under 6 ps of hold at FF after it
+# paths under 6 ps of hold at FF after it, as long as their setup at SS keeps 6 ps. Routing the new buffers took
+# up to 5.4 ps of that setup (top-r31), and a floor of 8 ps left hold at -0.1 ps (top-r32).
 export ECO_PRE_REPAIR_TCL = $(TOP_FLOW_DIR)/eco_pre_repair.tcl
 export ECO_POST_REPAIR_TCL = $(TOP_FLOW_DIR)/eco_port_hold.tcl
 export ECO_PORT_HOLD_MARGIN = 6
+export ECO_PORT_SETUP_FLOOR = 6
 
 # Final report: the supply mesh needs resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl

@@ -29,14 +29,18 @@ proc fixed_spans {y0 y1} {
 }
 
 # Put an instance on the row under y, at the first free site from x eastward, in the row's orientation, and
-# keep it there
+# keep it there. Rows are cut at the SRAMs, so x is first moved into the nearest piece of row at that height.
 proc place_on_row {inst x y} {
     set row ""
+    set best inf
+    set width [[$inst getMaster] getWidth]
     foreach candidate [$::block getRows] {
         set box [$candidate getBBox]
-        if {[$box yMin] <= [um $y] && [um $y] < [$box yMax]} {
+        if {[$box yMin] > [um $y] || [um $y] >= [$box yMax]} continue
+        set gap [expr {max(0, [$box xMin] - [um $x], [um $x] + $width - [$box xMax])}]
+        if {$gap < $best} {
             set row $candidate
-            break
+            set best $gap
         }
     }
     if {$row eq ""} {
@@ -44,8 +48,8 @@ proc place_on_row {inst x y} {
     }
     set box [$row getBBox]
     set site [[$row getSite] getWidth]
-    set width [[$inst getMaster] getWidth]
-    set xs [expr {[$box xMin] + int(([um $x] - [$box xMin]) / $site) * $site}]
+    set x_in_row [expr {min(max([um $x], [$box xMin]), [$box xMax] - $width)}]
+    set xs [expr {[$box xMin] + int(($x_in_row - [$box xMin]) / $site) * $site}]
     set spans [fixed_spans [$box yMin] [$box yMax]]
     set moved 1
     while {$moved} {
@@ -68,11 +72,16 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-# A buffer of the given cell that drives the given pins, placed at x, y
+# A buffer of the given cell that drives the given pins, placed at x, y. A buffer takes the group of its loads
+# when it is inserted, and a clock buffer must stand where the tree needs it, so it leaves any group.
 proc buffer {name loads x y master} {
     set inst [insert_buffer -buffer_cell $master -load_pins $loads -buffer_name $name -net_name $name \
         -load_pins_on_diff_nets]
     set inst [sta::sta_to_db_inst $inst]
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        $group removeInst $inst
+    }
     place_on_row $inst $x $y
     return $inst
 }
