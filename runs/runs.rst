@@ -15,6 +15,9 @@ lane-r1     tpf_lane  routed       30d9e47     +10.8    0        +8.8     13 edg
 lane-r4     tpf_lane  routed       01e6dcd     0.0      0        +8.0     28 edges 0         12,881 (68%)
 lane-r5     tpf_lane  ECO          fb1f2eb     0.0      0        +10.2    28 edges 0         12,881 (68%)
 lane-r6     tpf_lane  ECO          5e4a8c2     0.0      0        +9.7     11 edges 0         12,907 (68%)
+lane-r7     tpf_lane  ECO          6a9e2b5     0.0      0        +9.3     n/r      0         n/r
+lane-r8     tpf_lane  ECO          (working)   0.0      0        n/r      n/r      0         n/r
+lane-r9     tpf_lane  ECO          341088d     0.0      0        +9.9     75 edges 0         n/r
 top-r1      tpf_top   routed       4893091     -5.4     -5.4     -3.0     1 edge   0         not recorded
 top-r2      tpf_top   routed       (working)   -23.8    -311.6   -16.3    1 edge   0         not recorded
 top-r3      tpf_top   routed       2241083     -3.5     -4.8     +4.3     1 edge   0         not recorded
@@ -37,10 +40,29 @@ top-r19     tpf_top   ECO (failed) (branch)    -100.7   -3581.3  n/a      n/a   
 top-r20     tpf_top   ECO          (branch)    -9.0     -269.4   +5.6     3 edges  0         175,403 (58%)
 top-r21     tpf_top   ECO          (branch)    -5.0     -40.0    +1.3     4 edges  0         175,565 (58%)
 top-r22     tpf_top   ECO          8a3d9fd     +4.3     0        +5.4     1 edge   0         175,439 (58%)
+top-s1      tpf_top   ECO          (branch)    +1.5     0        +4.3     n/r      0         175,628 (58%)
+top-s2      tpf_top   ECO          (branch)    +2.0     0        -2.9     n/r      n/r       175,732 (58%)
+top-s3      tpf_top   ECO          (branch)    +7.0     0        -18.8    n/r      n/r       175,473 (58%)
+top-s4      tpf_top   ECO          (branch)    -0.1     -0.1     +3.2     2 edges  0         175,457 (58%)
+top-s5      tpf_top   ECO          (branch)    -8.4     -8.4     +4.0     n/r      n/r       175,599 (58%)
+top-s6      tpf_top   ECO          (branch)    -11.7    -41.5    +2.7     n/r      n/r       175,485 (58%)
+top-r23     tpf_top   ECO          (working)   +5.2     0        -16.7    n/r      0         n/r
+top-r24     tpf_top   ECO          (working)   +5.2     0        -10.6    n/r      0         n/r
+top-r25     tpf_top   ECO          (working)   +4.3     0        -6.7     n/r      0         n/r
+top-r26     tpf_top   ECO          (working)   +4.8     0        +1.9     n/r      0         n/r
+top-r27     tpf_top   ECO          (working)   +5.6     0        +6.1     n/r      0         n/r
+top-r28     tpf_top   ECO          (working)   -2.7     -5.8     -2.6     n/r      0         n/r
+top-r29     tpf_top   ECO          (working)   +1.0     0        +0.6     n/r      0         n/r
+top-r30     tpf_top   ECO          (working)   -1.3     -5.2     +2.1     n/r      0         n/r
+top-r31     tpf_top   ECO          (working)   -0.4     -0.4     +3.7     n/r      0         n/r
+top-r32     tpf_top   ECO          51bc024     +2.9     0        +1.4     1 edge   0         n/r
 =========== ========= ============ =========== ======== ======== ======== ======== ========= ==================
 
 Routed rows come from the flow's final report at SS (setup) and FF (hold), with the extracted parasitics of the
-flow, and ECO rows from the same report after the scripted ECO. Overflow is the count of gcell edges over the
+flow, and ECO rows from the same report after the scripted ECO. From lane-r7 and top-r23 on, the flow's
+parasitics are those of OpenROAD's extractor, as sign-off's are; earlier rows were read with the router's own
+extraction, which gave the top's clock about 6% too little delay (``top_port_timing.rst``). The rows top-s1 to
+top-s6 of ``top_clock_spacing.rst`` were read the earlier way. Overflow is the count of gcell edges over the
 capacity less the global router's 25% adjustment at the end of global routing; none was short of real tracks.
 DRC is the router's violation count after detailed routing. Area is standard cells and macros at the final
 stage. The sign-off command's figures for these runs are in the records.
@@ -49,4 +71,4 @@ stage. The sign-off command's figures for these runs are in the records.
 and holds the figures that later runs are compared with.
 
 Records: ``lane_place.rst``, ``first_full_pass.rst``, ``lane_boundary_fence.rst``, ``top_floorplan.rst``,
-``top_output_queue.rst``, ``top_clock_rule.rst``.
+``top_output_queue.rst``, ``top_clock_rule.rst``, ``top_clock_spacing.rst``, ``top_port_timing.rst``.
