@@ -67,7 +67,7 @@ capacity less the global router's 25% adjustment at the end of global routing; n
 DRC is the router's violation count after detailed routing. Area is standard cells and macros at the final
 stage. The sign-off command's figures for these runs are in the records.
 
-``signoff.csv`` is written by ``signoff run --record``, for tpf_lane by run lane-r6 and for tpf_top by run top-r22,
+``signoff.csv`` is written by ``signoff run --record``, for tpf_lane by run lane-r9 and for tpf_top by run top-r32,
 and holds the figures that later runs are compared with.
 
 Records: ``lane_place.rst``, ``first_full_pass.rst``, ``lane_boundary_fence.rst``, ``top_floorplan.rst``,

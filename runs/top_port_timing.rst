@@ -110,7 +110,7 @@ top-r26     trunk steps of 125 um, spacing-only rule                   +4.8     
 top-r27     south taps on the lanes' buffers                           +5.6     +6.1     668.9      457.6-481.6
 top-r28     south taps on lane-level buffers of their own              -2.7     -2.6     652.5      454.5-469.8
 top-r29     top-r28, south taps padded with BUFx2 to the mean +10 ps   +1.0     +0.6     n/r        n/r
-top-r30     lane-r9, lane taps on buffers of their own, gate tap moved -1.3     +2.1     686.0      463.7-475.7
+top-r30     lane-r9, lane taps on own buffers, gate tap moved          -1.3     +2.1     686.0      463.7-475.7
 top-r31     lane taps back, gate tap moved, 170 um steps, floor 5 ps   -0.4     +3.7     674.5      457.8-468.6
 top-r32     gate tap back, 125 um steps, floor 6 ps                    +2.9     +1.4     679.4      458.0-470.2
 =========== ========================================================= ======== ======== ========== ===========
