@@ -110,17 +110,51 @@ sensor sequencer is:
 
 The range below is that of every register of the top's own logic, which holds the
 port registers, measured without derates by the flat timing of the routed top with
-its lanes (runs top-r22 and lane-r6, ``make -f scripts/flat_timing.mk flat-timing``).
-The port registers themselves sit in a fence at the south edge and lie inside it.
+its lanes (runs top-r32 and lane-r9, ``make -f scripts/flat_timing.mk flat-timing``).
+The port registers themselves sit in a fence at the south edge and lie inside it. The
+top end at SS is the ring bridge's commit gate, whose registers are no port registers.
 
 .. csv-table::
-   :header: "Corner", "Minimum (ps)", "Maximum (ps)"
+   :header: "Corner", "Minimum (ps)", "Maximum (ps)", "Mean, port budgets (ps)"
 
-   "SS, 0.63 V, 100 C", "606.0", "640.2"
-   "FF, 0.77 V", "417.3", "480.6"
+   "SS, 0.63 V, 100 C", "613.1", "679.4", "624.3"
+   "FF, 0.77 V", "444.1", "483.4", "456.2"
 
-The timing views of the block rest on the abstract SRAM models, so every timing
-figure that passes through an SRAM is an estimate.
+The mean is that of every register of the top, as the block's own sign-off takes it
+one corner at a time. In the block's sign-off of top-r32 the input port paths keep
+at least 5.0 ps of hold at FF and 4.7 ps of setup at SS, both on ``res_ready``, and
+in the flow's final report the output paths keep at least 48.2 and 82.5 ps. A chip
+clock that arrives off the mean is taken from the chip's own share.
+
+``core_clk`` reaches every flop of the block between 613.1 and 679.4 ps after the pin
+at SS and between 444.1 and 494.9 ps at FF, with 66.3 and 50.8 ps of skew. The
+specification caps the insertion at 650 ps, so the SS figure is open (see Status). The
+lanes' ``core_clk`` pins see the clock 458.0 to 470.2 ps after the block's pin at SS
+and 354.6 to 365.8 ps at FF, against a budget of 420 ps at SS, which is open too.
+
+Link capture
+------------
+
+Each lane captures its link in 26 flops at the ``rx_`` pins. The table gives, for
+every lane, the latest ``rx_clk`` arrival at those flops, the worst capture setup and
+hold slack, and the data-to-clock skew, from the same flat timing run (top-r32 with
+lane-r9). The limits are 380 ps of insertion and 40 ps of skew.
+
+.. csv-table::
+   :header: "Lane", "Insertion SS", "Insertion FF", "Setup SS", "Setup FF", "Hold SS", "Hold FF", "Skew SS", "Skew FF"
+   :widths: 10, 10, 10, 10, 10, 10, 10, 10, 10
+
+   "0", "183.1", "114.9", "168.9", "200.0", "121.6", "149.3", "34.2", "14.5"
+   "1", "183.3", "115.0", "168.6", "200.0", "121.5", "149.1", "34.2", "14.5"
+   "2", "183.1", "114.9", "168.9", "200.0", "121.6", "149.3", "34.2", "14.5"
+   "3", "183.0", "114.8", "168.8", "200.0", "121.7", "149.3", "34.2", "14.5"
+   "4", "183.0", "114.8", "168.6", "199.9", "121.7", "149.3", "34.3", "14.6"
+   "5", "183.1", "114.9", "168.9", "200.0", "121.6", "149.3", "34.2", "14.5"
+   "6", "183.2", "114.9", "169.0", "200.1", "121.5", "149.2", "34.2", "14.5"
+   "7", "183.4", "115.1", "169.1", "200.2", "121.3", "149.1", "34.2", "14.5"
+
+All figures are in ps. The timing views of the block rest on the abstract SRAM
+models, so every timing figure that passes through an SRAM is an estimate.
 
 
 Supply
@@ -136,8 +170,13 @@ to its cells, and the top 2.0% from the bumps to its own cells and to the lanes'
 supply pins, with every lane's own sign-off power drawn at those pins. The drop in
 the package and bumps is the chip's.
 
-The 57 SRAMs draw an estimated 114 mW. The logic power is measured on the sustained
-workload and is pending.
+The supply pins are ``VDD`` and ``VSS`` on M9 at the top (49 straps each in the
+LEF) and on M6 at each lane. Power at TT on the sustained workload is 52.19 mW a lane
+(lane-r9) and 494.4 mW for the block (top-r32), in the block's own sign-off runs,
+with the 57 SRAMs counted at what their Liberty states, so both are estimates. Of
+the 3% of static drop, each lane uses 0.34% on ``VDD`` and 0.51% on ``VSS`` of its
+1.0%, and the top 1.23% on ``VDD`` and 1.26% on ``VSS`` of its 2.0%, which leaves the chip's package and bumps
+the rest.
 
 
 Register ring
@@ -229,25 +268,47 @@ The block has 36 scan chains, four per lane and four in the top, on
 [35:32] to the top. In shift, ``scan_mode`` and ``scan_en`` are 1 and ``scan_clk``
 runs at up to 100 MHz. For capture, ``scan_en`` is 0 with ``scan_mode`` still 1.
 ``scan_en`` is also the test enable of every clock gate. The tester holds every
-reset inactive (high) during scan. A lane's chains hold 10,151 flops, about 2,540
-each, as placed. The top's chains are estimated at about 750 flops each. The exact
-order comes with the netlist.
+reset inactive (high) during scan. Each lane's four chains hold 2,668 flops each
+(10,672 in all), the top's chains 32 to 34 hold 1,065 flops each and chain 35 holds
+1,063, with lockup latches where a chain changes clock (runs lane-r9 and top-r32,
+``make -f scripts/checks.mk check-scan-lane check-scan-top``). The exact order comes
+with the netlist.
+
+
+Status
+======
+
+Release 1.0 is commit ecb36f0. The lane's whole sign-off run gives SIGNOFF PASS
+(lane-r9), and the top's gives SIGNOFF PASS too (top-r32), both from one ``make
+signoff`` of a clean checkout. Three items stay open: ``core_clk`` reaches the
+latest flop 679.4 ps after the pin at SS against a cap of 650 ps, the lanes' pins
+see it 458.0 to 470.2 ps after the pin against a budget of 420 ps, and the
+``res_ready`` paths keep just under the 5 ps aimed for (+5.0 ps of hold at FF and
++4.7 ps of setup at SS in sign-off). The chip's clock to the formatter and sequencer
+must therefore come within the port registers' range above. Every timing figure through
+an SRAM, and the power, rests on the kit's abstract SRAM models and is an estimate.
 
 
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views of both levels from a clean checkout. None is
-committed.
+``make handoff`` writes the views of both levels from their routed databases into
+``build/handoff``, each in a session of its own, one corner or mode a session, and
+``make check-handoff`` checks them as integration would. None is committed.
 
 .. csv-table::
    :header: "View", "Levels", "Contents"
    :widths: 18, 18, 64
 
-   "GDS", "top, with the lanes merged", "the layout"
-   "LEF", "top and lane", "abstract with pins, obstructions and the supply pins (M9 for the top, M6 for the lane)"
-   "Liberty", "top and lane", "timing models at SS and FF. Figures through SRAMs are estimates."
+   "GDS", "top, with the lanes merged, and lane", "the layout"
+   "LEF", "top and lane", "abstract with the pins on the sides that the floorplan gives them, an obstruction over the whole outline on every metal layer, and the supply pins (M9 for the top, M6 for the lane)"
+   "Liberty", "top and lane", "timing models at SS, TT and FF in ``func``, with setup and hold arcs on the inputs, clock-to-output arcs on the outputs, and the clock insertion as the clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path``. Figures through SRAMs are estimates."
    "Netlist", "top and lane", "final Verilog with the scan chains stitched"
-   "SPEF", "top and lane", "parasitics at each corner"
-   "SDC", "top and lane", "constraints for ``func`` and ``shift``"
-   "Capture table", "each lane", "setup and hold slack and data-to-clock skew of the link capture at SS and FF"
+   "SPEF", "top and lane", "parasitics under each corner's name, from one extraction, since the kit has one set of rules"
+   "SDC", "top and lane", "constraints for ``func`` and ``shift``, written out as plain SDC"
+
+The scan ports carry no arcs, and there is no Liberty for ``shift``. Exceptions with
+``-through`` are not part of the models. The checks compare LEF and GDS on outline
+and pins, read each Liberty into OpenSTA with a netlist of one instance of the block,
+and read each mode's SDC against the netlist and its parasitics with no unmatched
+object. The per-lane capture table is under Port budgets above.
