@@ -99,4 +99,5 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_CL
 # Timing repair
 # Hold keeps 10 ps in hand because flat timing at the top reads hold inside a block a few ps worse than here.
 export HOLD_SLACK_MARGIN = 10
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/stage_setup.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/pre_grt.tcl
+export ECO_PRE_REPAIR_TCL = $(LANE_FLOW_DIR)/link_hold.tcl
