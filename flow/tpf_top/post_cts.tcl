@@ -92,9 +92,10 @@ foreach tap $core_taps {
     }
 }
 
-# Each SRAM takes a buffer of its own on the net of the nearest lane tap, placed beside the tap. The SRAMs then
-# see the clock one stage ahead of the registers under that tap, which leaves their read paths more time and
-# takes part of the 50 ps hold that the SRAM inputs ask for.
+# Each SRAM takes two buffers of its own on the net of the nearest lane tap, placed beside the tap. The SRAMs then
+# see the clock ahead of the registers under that tap, which leaves their read paths more time and takes part of
+# the 50 ps hold that the SRAM inputs ask for. With one buffer the earliest SRAM saw the clock 123 ps before the
+# latest lane SRAM (top-r33), over the block's skew of 120 ps, so a small pad goes ahead of each SRAM's buffer.
 set index 0
 foreach entry $::tpf_sram_clock_pins {
     lassign $entry inst_name pin_name
@@ -108,14 +109,20 @@ foreach entry $::tpf_sram_clock_pins {
     }
     set tap [lindex $best 1]
     set tap_net [[$tap findITerm Y] getNet]
+    set sram_pad [odb::dbInst_create $block [[ord::get_db] findMaster $::pad_cell] clk_sram_pad_$index]
+    set pad_net [odb::dbNet_create $block clk_sram_feed_$index]
+    $pad_net setSigType CLOCK
+    [$sram_pad findITerm A] connect $tap_net
+    [$sram_pad findITerm Y] connect $pad_net
     set sram_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clk_sram_buffer_$index]
     set sram_net [odb::dbNet_create $block clk_sram_$index]
     $sram_net setSigType CLOCK
-    [$sram_buffer findITerm A] connect $tap_net
+    [$sram_buffer findITerm A] connect $pad_net
     [$sram_buffer findITerm Y] connect $sram_net
     $iterm connect $sram_net
     lassign [pin_centre [$tap findITerm Y]] tap_x tap_y
-    place_on_row $sram_buffer $tap_x [expr {$tap_y - 1.5}]
+    place_on_row $sram_pad $tap_x [expr {$tap_y - 1.5}]
+    place_on_row $sram_buffer $tap_x [expr {$tap_y - 2.0}]
     incr index
 }
 global_connect
