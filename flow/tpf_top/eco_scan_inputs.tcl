@@ -11,6 +11,8 @@ foreach bit {32 33 34 35} {
     set loads [lmap term [[$port getNet] getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
     if {[llength $loads] != 1} { error "scan_in\[$bit\] has [llength $loads] loads, not the head of its chain alone" }
     set head [lindex $loads 0]
+    # A second ECO pass finds the chain already in place
+    if {[string match scan_delay* [[$head getInst] getName]]} continue
     set box [$head getBBox]
     set dbu [$block getDbUnitsPerMicron]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -20,6 +22,8 @@ foreach bit {32 33 34 35} {
             -location [list $x $y] -buffer_name scan_delay -net_name scan_delay]
     }
 }
-set_dont_touch $scan_delays
+if {[llength $scan_delays]} {
+    set_dont_touch $scan_delays
+}
 puts "scan inputs: [llength $scan_delays] held buffers on scan_in\[35:32\]"
 
