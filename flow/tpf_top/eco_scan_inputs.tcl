@@ -27,3 +27,27 @@ if {[llength $scan_delays]} {
 }
 puts "scan inputs: [llength $scan_delays] held buffers on scan_in\[35:32\]"
 
+# Held buffers at the lanes' scan inputs
+# The top's scan_in[31:0] pass straight to the lanes' scan_in pins. The ECO times func alone, so their hold in
+# shift is never repaired, and it moves with the tree: sign-off read +8.1 ps at FF in top-r33 and +1.5 ps in
+# top-r36 on scan_in[0]. Two BUFx2 at each lane pin add about 19 ps at FF against more than 4 ns of setup.
+set dbu [$block getDbUnitsPerMicron]
+set lane_delays {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tpf_lane"} continue
+    foreach term [$inst getITerms] {
+        if {![string match {scan_in*} [[$term getMTerm] getName]]} continue
+        set driver [[$term getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match scan_delay* [[$driver getInst] getName]]} continue
+        if {$driver eq "NULL"} { error "[$inst getName]/[[$term getMTerm] getName] has no driver" }
+        lassign [lmap value [[$driver getInst] getLocation] { expr {$value / double($dbu)} }] x y
+        for {set stage 0} {$stage < 2} {incr stage} {
+            lappend lane_delays [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [sta::db_to_sta_pin $term] \
+                -location [list $x $y] -buffer_name scan_delay -net_name scan_delay]
+        }
+    }
+}
+if {[llength $lane_delays]} {
+    set_dont_touch $lane_delays
+}
+puts "scan inputs: [llength $lane_delays] held buffers at the lanes' scan_in pins"
