@@ -18,6 +18,7 @@ lane-r6     tpf_lane  ECO          5e4a8c2     0.0      0        +9.7     11 edg
 lane-r7     tpf_lane  ECO          6a9e2b5     0.0      0        +9.3     n/r      0         n/r
 lane-r8     tpf_lane  ECO          (working)   0.0      0        n/r      n/r      0         n/r
 lane-r9     tpf_lane  ECO          341088d     0.0      0        +9.9     75 edges 0         n/r
+lane-r10    tpf_lane  ECO          aa41fbf     0.0      0        +10.0    75 edges 0         n/r
 top-r1      tpf_top   routed       4893091     -5.4     -5.4     -3.0     1 edge   0         not recorded
 top-r2      tpf_top   routed       (working)   -23.8    -311.6   -16.3    1 edge   0         not recorded
 top-r3      tpf_top   routed       2241083     -3.5     -4.8     +4.3     1 edge   0         not recorded
@@ -56,6 +57,11 @@ top-r29     tpf_top   ECO          (working)   +1.0     0        +0.6     n/r   
 top-r30     tpf_top   ECO          (working)   -1.3     -5.2     +2.1     n/r      0         n/r
 top-r31     tpf_top   ECO          (working)   -0.4     -0.4     +3.7     n/r      0         n/r
 top-r32     tpf_top   ECO          51bc024     +2.9     0        +1.4     1 edge   0         n/r
+top-r33     tpf_top   ECO          aa41fbf     +3.5     0        +6.0     8 edges  0         n/r
+top-r34     tpf_top   ECO          248c606     +0.9     0        +0.8     10 edges 0         n/r
+top-r35     tpf_top   ECO          60e910d     +3.3     0        +4.9     10 edges 0         n/r
+top-r36     tpf_top   ECO          b298e92     +5.8     0        +6.2     10 edges 0         n/r
+top-r37     tpf_top   ECO          4211326     +8.2     0        +5.0     10 edges 0         n/r
 =========== ========= ============ =========== ======== ======== ======== ======== ========= ==================
 
 Routed rows come from the flow's final report at SS (setup) and FF (hold), with the extracted parasitics of the
@@ -71,4 +77,5 @@ stage. The sign-off command's figures for these runs are in the records.
 and holds the figures that later runs are compared with.
 
 Records: ``lane_place.rst``, ``first_full_pass.rst``, ``lane_boundary_fence.rst``, ``top_floorplan.rst``,
-``top_output_queue.rst``, ``top_clock_rule.rst``, ``top_clock_spacing.rst``, ``top_port_timing.rst``.
+``top_output_queue.rst``, ``top_clock_rule.rst``, ``top_clock_spacing.rst``, ``top_port_timing.rst``,
+``capture_and_insertion.rst``.
