@@ -110,48 +110,55 @@ sensor sequencer is:
 
 The range below is that of every register of the top's own logic, which holds the
 port registers, measured without derates by the flat timing of the routed top with
-its lanes (runs top-r32 and lane-r9, ``make -f scripts/flat_timing.mk flat-timing``).
-The port registers themselves sit in a fence at the south edge and lie inside it. The
-top end at SS is the ring bridge's commit gate, whose registers are no port registers.
+its lanes (runs top-r37 and lane-r10, ``make -f scripts/flat_timing.mk flat-timing``).
+The port registers themselves sit in a fence at the south edge and lie inside it.
 
 .. csv-table::
    :header: "Corner", "Minimum (ps)", "Maximum (ps)", "Mean, port budgets (ps)"
 
-   "SS, 0.63 V, 100 C", "613.1", "679.4", "624.3"
-   "FF, 0.77 V", "444.1", "483.4", "456.2"
+   "SS, 0.63 V, 100 C", "577.8", "602.2", "592.2"
+   "FF, 0.77 V", "394.1", "436.8", "427.4"
 
 The mean is that of every register of the top, as the block's own sign-off takes it
-one corner at a time. In the block's sign-off of top-r32 the input port paths keep
-at least 5.0 ps of hold at FF and 4.7 ps of setup at SS, both on ``res_ready``, and
-in the flow's final report the output paths keep at least 48.2 and 82.5 ps. A chip
-clock that arrives off the mean is taken from the chip's own share.
+one corner at a time, and was read without derates in a timing session of the
+routed top alone on the same layout. In the block's sign-off of top-r37 the input
+port paths keep at least 6.6 ps of hold at FF (``res_ready``), 11.2 ps of hold in
+shift and 8.1 ps of setup at SS (``band_index[0]``), and the output paths at least
+115.7 ps of setup at SS and 63.8 ps of hold at FF. A chip clock that arrives off the
+mean is taken from the chip's own share.
 
-``core_clk`` reaches every flop of the block between 613.1 and 679.4 ps after the pin
-at SS and between 444.1 and 494.9 ps at FF, with 66.3 and 50.8 ps of skew. The
-specification caps the insertion at 650 ps, so the SS figure is open (see Status). The
-lanes' ``core_clk`` pins see the clock 458.0 to 470.2 ps after the block's pin at SS
-and 354.6 to 365.8 ps at FF, against a budget of 420 ps at SS, which is open too.
+``core_clk`` reaches every flop of the block between 577.8 and 618.1 ps after the pin
+at SS and between 394.1 and 458.2 ps at FF, with 40.3 and 64.0 ps of skew, within the
+specification's cap of 650 ps and skew of 120 ps. With the SRAM clock pins, whose
+models are estimates, the latest sink is at 627.5 ps at SS and the skew is 111.3 ps.
+The lanes' ``core_clk`` pins see the clock 418.6 to 428.9 ps after the block's pin at
+SS and 320.1 to 330.3 ps at FF, against a budget of 420 ps at SS, which six of the
+eight lanes miss (see Status).
 
 Link capture
 ------------
 
 Each lane captures its link in 26 flops at the ``rx_`` pins. The table gives, for
 every lane, the latest ``rx_clk`` arrival at those flops, the worst capture setup and
-hold slack, and the data-to-clock skew, from the same flat timing run (top-r32 with
-lane-r9). The limits are 380 ps of insertion and 40 ps of skew.
+hold slack, and the data-to-clock skew, from the same flat timing run (top-r37 with
+lane-r10). The limits are 380 ps of insertion and 40 ps of skew. The skew here is
+the larger of the spreads of the late and of the early data-to-clock offsets. The
+project's routed clock check takes the latest late offset less the earliest early
+one, which also counts the data path's rise and fall difference, and reads 29.7 to
+31.9 ps at SS and 10.7 to 11.4 ps at FF.
 
 .. csv-table::
    :header: "Lane", "Insertion SS", "Insertion FF", "Setup SS", "Setup FF", "Hold SS", "Hold FF", "Skew SS", "Skew FF"
    :widths: 10, 10, 10, 10, 10, 10, 10, 10, 10
 
-   "0", "183.1", "114.9", "168.9", "200.0", "121.6", "149.3", "34.2", "14.5"
-   "1", "183.3", "115.0", "168.6", "200.0", "121.5", "149.1", "34.2", "14.5"
-   "2", "183.1", "114.9", "168.9", "200.0", "121.6", "149.3", "34.2", "14.5"
-   "3", "183.0", "114.8", "168.8", "200.0", "121.7", "149.3", "34.2", "14.5"
-   "4", "183.0", "114.8", "168.6", "199.9", "121.7", "149.3", "34.3", "14.6"
-   "5", "183.1", "114.9", "168.9", "200.0", "121.6", "149.3", "34.2", "14.5"
-   "6", "183.2", "114.9", "169.0", "200.1", "121.5", "149.2", "34.2", "14.5"
-   "7", "183.4", "115.1", "169.1", "200.2", "121.3", "149.1", "34.2", "14.5"
+   "0", "182.6", "114.5", "189.9", "210.6", "119.7", "148.3", "16.5", "5.4"
+   "1", "182.7", "114.6", "189.9", "210.7", "119.1", "148.1", "16.1", "5.1"
+   "2", "182.5", "114.5", "189.8", "210.6", "119.3", "148.2", "16.1", "5.1"
+   "3", "191.2", "118.0", "191.8", "211.8", "114.5", "145.9", "16.7", "5.0"
+   "4", "191.2", "117.9", "191.8", "211.8", "114.6", "145.9", "16.7", "5.0"
+   "5", "191.2", "118.0", "191.7", "211.8", "114.6", "145.8", "16.7", "5.0"
+   "6", "191.3", "118.1", "191.9", "211.9", "114.5", "145.8", "16.7", "5.0"
+   "7", "191.5", "118.1", "192.0", "212.0", "114.4", "145.7", "16.7", "5.0"
 
 All figures are in ps. The timing views of the block rest on the abstract SRAM
 models, so every timing figure that passes through an SRAM is an estimate.
@@ -171,8 +178,8 @@ supply pins, with every lane's own sign-off power drawn at those pins. The drop 
 the package and bumps is the chip's.
 
 The supply pins are ``VDD`` and ``VSS`` on M9 at the top (49 straps each in the
-LEF) and on M6 at each lane. Power at TT on the sustained workload is 52.19 mW a lane
-(lane-r9) and 494.4 mW for the block (top-r32), in the block's own sign-off runs,
+LEF) and on M6 at each lane. Power at TT on the sustained workload is 52.20 mW a lane
+(lane-r10) and 494.6 mW for the block (top-r37), in the block's own sign-off runs,
 with the 57 SRAMs counted at what their Liberty states, so both are estimates. Of
 the 3% of static drop, each lane uses 0.34% on ``VDD`` and 0.51% on ``VSS`` of its
 1.0%, and the top 1.23% on ``VDD`` and 1.26% on ``VSS`` of its 2.0%, which leaves the chip's package and bumps
@@ -270,7 +277,7 @@ runs at up to 100 MHz. For capture, ``scan_en`` is 0 with ``scan_mode`` still 1.
 ``scan_en`` is also the test enable of every clock gate. The tester holds every
 reset inactive (high) during scan. Each lane's four chains hold 2,668 flops each
 (10,672 in all), the top's chains 32 to 34 hold 1,065 flops each and chain 35 holds
-1,063, with lockup latches where a chain changes clock (runs lane-r9 and top-r32,
+1,063, with lockup latches where a chain changes clock (runs lane-r10 and top-r37,
 ``make -f scripts/checks.mk check-scan-lane check-scan-top``). The exact order comes
 with the netlist.
 
@@ -278,15 +285,15 @@ with the netlist.
 Status
 ======
 
-Release 1.0 is commit ecb36f0. The lane's whole sign-off run gives SIGNOFF PASS
-(lane-r9), and the top's gives SIGNOFF PASS too (top-r32), both from one ``make
-signoff`` of a clean checkout. Three items stay open: ``core_clk`` reaches the
-latest flop 679.4 ps after the pin at SS against a cap of 650 ps, the lanes' pins
-see it 458.0 to 470.2 ps after the pin against a budget of 420 ps, and the
-``res_ready`` paths keep just under the 5 ps aimed for (+5.0 ps of hold at FF and
-+4.7 ps of setup at SS in sign-off). The chip's clock to the formatter and sequencer
-must therefore come within the port registers' range above. Every timing figure through
-an SRAM, and the power, rests on the kit's abstract SRAM models and is an estimate.
+Release 1.1 is commit 4211326. The lane's whole sign-off run gives SIGNOFF PASS
+(lane-r10), and the top's gives SIGNOFF PASS (top-r37), both from one ``make
+signoff`` of a clean checkout. ``core_clk`` reaches the latest flop 618.1 ps after
+the pin at SS against a cap of 650 ps, and every port path keeps 5 ps or more in the
+block's sign-off. One item stays open: the pins of lanes 0 to 5 see ``core_clk``
+421.3 to 429.2 ps after the block's pin at SS against a budget of 420 ps for the
+top's part of the tree. The chip's clock to the formatter and sequencer must come
+within the port registers' range above. Every timing figure through an SRAM, and
+the power, rests on the kit's abstract SRAM models and is an estimate.
 
 
 Hand-off views
