@@ -32,9 +32,19 @@ def main():
         net = re.search(r"\." + re.escape(pin) + r"\(([^()]+)\)", macro.group(1))
         if not net:
             sys.exit(f"change_one_gate: {pattern} has no pin {pin}")
-        driver = re.search(r"^\s*(\S+)\s+(\S+)\s*\([^;]*?\.Y\(" + re.escape(net.group(1).strip()) + r"\)", text, re.M)
-        if not driver:
-            sys.exit(f"change_one_gate: nothing drives {net.group(1)}")
+        # Buffers that repair put in front of the pin are passed through to the gate behind them. An escaped
+        # name ends in a space, so a space may stand before the closing parenthesis.
+        driven = net.group(1).strip()
+        for _ in range(16):
+            driver = re.search(r"^\s*(\S+)\s+(\S+)\s*\(([^;]*?\.Y\(" + re.escape(driven) + r"\s*\)[^;]*?)\);",
+                               text, re.M)
+            if not driver:
+                sys.exit(f"change_one_gate: nothing drives {driven}")
+            if not driver.group(1).startswith("BUF"):
+                break
+            driven = re.search(r"\.A\(([^()]+)\)", driver.group(3)).group(1).strip()
+        else:
+            sys.exit(f"change_one_gate: more than 16 buffers in front of {net.group(1).strip()}")
         duals = {"NAND2": "NOR2", "NOR2": "NAND2", "AND2": "OR2", "OR2": "AND2"}
         kind = re.match(r"[A-Z]+\d*", driver.group(1)).group(0)
         if kind not in duals:
