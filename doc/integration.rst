@@ -291,9 +291,10 @@ signoff`` of a clean checkout. ``core_clk`` reaches the latest flop 618.1 ps aft
 the pin at SS against a cap of 650 ps, and every port path keeps 5 ps or more in the
 block's sign-off. One item stays open: the pins of lanes 0 to 5 see ``core_clk``
 421.3 to 429.2 ps after the block's pin at SS against a budget of 420 ps for the
-top's part of the tree. The chip's clock to the formatter and sequencer must come
-within the port registers' range above. Every timing figure through an SRAM, and
-the power, rests on the kit's abstract SRAM models and is an estimate.
+top's part of the tree, so the block is not signed off as a whole. The chip's
+clock to the formatter and sequencer must come within the port registers' range
+above. Every timing figure through an SRAM, and the power, rests on the kit's
+abstract SRAM models and is an estimate.
 
 
 Hand-off views
