@@ -45,5 +45,21 @@ the budget of 420 ps (lanes 6 and 7: 419.9 and 418.9 ps). Its other items at SS 
 data-to-clock skew 29.7 to 31.9 ps against 40. ``make signoff`` ended with exit 0, since the one failing check is
 on the pending list.
 
-Not run in this build: the equivalence proofs, which CI runs and ``make signoff`` does not, and ``make handoff``
-with ``make check-handoff``. The hand-off views of release 1.0 were built from the layouts of that release.
+Equivalence and CI
+==================
+
+``make signoff`` does not run the equivalence proofs; CI does. A CI run of commit 4211326 (``.ci/run`` in a fresh
+clone with an empty HOME, 1,963 s) rebuilt the same layouts and proved both levels' final netlists EQUIVALENT to
+the RTL, and it rejected the changed lane netlist, but it failed before the changed top netlist could be written:
+the ECO had put a hold buffer in front of the SRAM pin that the test changes the gate behind. Commit d9fcffc
+fixes the test script, which now follows such buffers, and on that CI build the changed top netlist was then
+rejected (NOT-EQUIVALENT, exit 1). A CI run of commit 6fbe2c1, which holds that fix, was in progress when this was written.
+
+Hand-off views
+==============
+
+``make handoff`` and ``make check-handoff`` ran in the working build, whose final DEFs are those of the release
+build. They wrote GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and the SDC of both levels into
+``build/handoff``, and all 12 checks passed. The top's Liberty gives back a ``core_clk`` insertion of 490.9 to
+622.2 ps at SS. The MANIFEST names the project as ef965cf with a changed work tree, because this file and the
+README were being edited while it ran.
