@@ -53,7 +53,8 @@ clone with an empty HOME, 1,963 s) rebuilt the same layouts and proved both leve
 the RTL, and it rejected the changed lane netlist, but it failed before the changed top netlist could be written:
 the ECO had put a hold buffer in front of the SRAM pin that the test changes the gate behind. Commit d9fcffc
 fixes the test script, which now follows such buffers, and on that CI build the changed top netlist was then
-rejected (NOT-EQUIVALENT, exit 1). A CI run of commit 6fbe2c1, which holds that fix, was in progress when this was written.
+rejected (NOT-EQUIVALENT, exit 1). A CI run of commit 6fbe2c1, which holds that fix, passed in 2,069 s from a fresh clone with an empty HOME: both
+proofs EQUIVALENT and both changed netlists rejected.
 
 Hand-off views
 ==============
