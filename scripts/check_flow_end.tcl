@@ -41,7 +41,9 @@ proc is_listed {key} {
 # Worst setup and hold slack at each corner
 set failures {}
 puts "layout: $level"
-puts [format "%-8s %12s %12s" corner "setup (ps)" "hold (ps)"]
+# Setup is given twice: at every endpoint, where a lockup latch that borrows reads 0.0, and at the flops' data
+# pins and the SRAMs' inputs alone
+puts [format "%-8s %12s %22s %12s" corner "setup (ps)" "setup at flops, SRAMs" "hold (ps)"]
 foreach corner {slow fast} {
     set path $report_dir/6_final_$corner.rpt
     if {![file exists $path]} {
@@ -53,10 +55,14 @@ foreach corner {slow fast} {
     if {![regexp -line {^worst slack max (\S+)$} $text -> setup] || ![string is double -strict $setup]} {
         fail "no setup slack in $path"
     }
+    if {![regexp -line {^worst slack max at flops and SRAMs (\S+) } $text -> flop_setup]
+        || ![string is double -strict $flop_setup]} {
+        fail "no setup slack at flops and SRAMs in $path"
+    }
     if {![regexp -line {^worst slack min (\S+)$} $text -> hold] || ![string is double -strict $hold]} {
         fail "no hold slack in $path"
     }
-    puts [format "%-8s %12.1f %12.1f" $corner $setup $hold]
+    puts [format "%-8s %12.1f %22.1f %12.1f" $corner $setup $flop_setup $hold]
     if {($setup < 0 || $hold < 0) && ![is_listed $level:slack]} {
         lappend failures "negative slack at the $corner corner ($setup setup, $hold hold) is not pending"
     }

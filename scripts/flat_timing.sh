@@ -66,7 +66,7 @@ summary() {
     local out=$work/summary.txt problems=() failed=() corner mode status seconds name verdict section
     {
         echo "Flat timing of tpf_top with its eight tpf_lane copies"
-        echo "timer: ${FLAT_TIMER%% *}, $(date -u '+%Y-%m-%d %H:%M UTC')"
+        echo "timer: the layout tool's static timer (FLAT_TIMER), $(date -u '+%Y-%m-%d %H:%M UTC')"
         if [ -f "$work/inputs.txt" ]; then cat "$work/inputs.txt"; else inputs; fi
         echo "timed from copies in $work/inputs"
         echo

@@ -181,8 +181,10 @@ proc run_session {} {
     if {[llength $lanes] != $targets::lane_count} {
         stop "[llength $lanes] linked $targets::lane_master instances in tpf_top"
     }
+    set ::sram_cells {}
     foreach sram [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
         set ::sram_names([get_full_name $sram]) 1
+        lappend ::sram_cells $sram
     }
     puts "instances [llength [get_cells -hierarchical *]], lanes [join $lanes { }], SRAMs [array size ::sram_names]"
 
@@ -350,6 +352,28 @@ proc run_session {} {
         set slack [get_property $first slack]
         puts [format "worst %s slack %.1f ps, %d violating endpoints (%d on paths across a lane boundary,\
             %d at SRAMs)" $check $slack [dict size $failing] $crossing $at_srams]
+        if {$check eq "setup"} {
+            # The worst setup slack can end at a lockup latch, which borrows what it needs and so reads 0.0
+            # whatever the margin elsewhere: the worst at the flops' data pins and the SRAMs' inputs shows that
+            # margin.
+            set flop_ends [all_registers -edge_triggered -data_pins]
+            set flop_pins [llength $flop_ends]
+            foreach sram $::sram_cells {
+                foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+                    if {![string equal -nocase [get_property $pin lib_pin_name] clk]} { lappend flop_ends $pin }
+                }
+            }
+            set flop_slack ""
+            foreach end [find_timing_paths -to $flop_ends -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+                if {$flop_slack eq "" || [get_property $end slack] < [lindex $flop_slack 0]} {
+                    set flop_slack [list [get_property $end slack] [get_full_name [get_property $end endpoint]]]
+                }
+            }
+            if {$flop_slack eq ""} { stop "no setup path ends at a flop or an SRAM" }
+            puts [format "worst setup slack at flops and SRAMs %.1f ps (%d register data pins, %d SRAM input pins),\
+                at %s" [lindex $flop_slack 0] $flop_pins [expr {[llength $flop_ends] - $flop_pins}] \
+                [lindex $flop_slack 1]]
+        }
         if {[dict size $groups]} {
             puts "violating endpoints by capture clock, partition and pin:"
             foreach key [lsort -dictionary [dict keys $groups]] {

@@ -37,6 +37,23 @@ if {$tree} { set_propagated_clock [all_clocks] }
 puts "== setup"
 report_worst_slack -max -digits 1
 report_tns -digits 1
+# The worst slack above can end at a lockup latch, which borrows what it needs and so reads 0.0 whatever the margin
+# elsewhere. The worst slack at the data pins of the edge-triggered registers and the SRAMs' inputs shows that margin.
+set flop_ends [all_registers -edge_triggered -data_pins]
+set flop_pins [llength $flop_ends]
+foreach inst [get_cells -quiet -filter "ref_name =~ fakeram*"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {![string equal -nocase [get_property $pin lib_pin_name] clk]} { lappend flop_ends $pin }
+    }
+}
+set flop_slack ""
+foreach end [find_timing_paths -to $flop_ends -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$flop_slack eq "" || $slack < $flop_slack} { set flop_slack $slack }
+}
+if {$flop_slack eq ""} { error "no setup path ends at a flop or an SRAM" }
+puts [format "worst slack max at flops and SRAMs %.1f (%d register data pins, %d SRAM input pins)" $flop_slack \
+    $flop_pins [expr {[llength $flop_ends] - $flop_pins}]]
 puts "== hold"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1

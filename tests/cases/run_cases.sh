@@ -11,9 +11,9 @@ work=${CASES_WORK:-build/checks/cases}
 cases=$work/inputs
 rm -rf "$work"
 mkdir -p "$work"
-selected=${CASES:-floorplan_lane_list_sram_turned scan_lane_ends_on_synchronizer slvt_lane_mostly_slvt floorplan_top_wide_channel scan_top_no_lockup_latch slvt_top_mostly_slvt routing_lane_wire_on_m7 flow_end_negative_slack}
+selected=${CASES:-floorplan_lane_list_sram_turned scan_lane_ends_on_synchronizer slvt_lane_mostly_slvt floorplan_top_wide_channel scan_top_no_lockup_latch slvt_top_mostly_slvt routing_lane_wire_on_m7 flow_end_negative_slack flow_end_no_flop_setup}
 
-# Cases made from the layouts; the flow-end case reads the reports under tests/cases/flow_end
+# Cases made from the layouts; the flow-end cases read the hand-written reports under tests/cases
 made=$(echo "$selected" | tr ' ' '\n' | grep -v '^flow_end_' | tr '\n' ' ')
 if [ -n "${made// /}" ]; then
     LANE_DEF=$LANE_DEF LANE_ROUTED_DEF=$LANE_ROUTED_DEF LANE_LEF=$LANE_LEF TOP_DEF=$TOP_DEF TOP_CTS_DEF=$TOP_CTS_DEF \
@@ -65,6 +65,10 @@ expect slvt_top_mostly_slvt $cases/slvt_top_mostly_slvt.def check-slvt-top "SLVT
 expect flow_end_negative_slack tests/cases/flow_end check-flow-end-lane \
     "negative slack at the slow corner \(-12.5 setup" LANE_WORK=tests/cases/flow_end \
     LANE_DRC_REPORT=tests/cases/flow_end/drc.rpt PENDING=tests/cases/flow_end/pending
+expect flow_end_no_flop_setup tests/cases/flow_end_no_flop_setup check-flow-end-lane \
+    "no setup slack at flops and SRAMs in tests/cases/flow_end_no_flop_setup/6_final_slow.rpt" \
+    LANE_WORK=tests/cases/flow_end_no_flop_setup LANE_DRC_REPORT=tests/cases/flow_end_no_flop_setup/drc.rpt \
+    PENDING=tests/cases/flow_end_no_flop_setup/pending
 expect clocks_late_lane7 $cases/clocks_late_lane7.def check-clocks-ss \
     "spread between lane pins, u_lane[0-6] to u_lane7 [0-9.]+ outside" \
     CLOCK_TOP_DEF=$cases/clocks_late_lane7.def CLOCK_LANE_DEF=$LANE_CTS_DEF LANE_LEF=$LANE_LEF
