@@ -150,11 +150,17 @@ set east_arm [buffer clk_arm_1 [list [input_of [lindex $pair_level 2]] [input_of
 set west [buffer clk_h0_0 [list [input_of $west_arm]] $centre_x $tree_y $trunk_cell]
 set east [buffer clk_h0_1 [list [input_of $east_arm]] $centre_x $tree_y $trunk_cell]
 
-# Trunk from the root mux north to the tree's row, then east to the centre, in equal steps of at most
-# trunk_step. The last trunk buffer drives the two centre buffers and the centre gate tap.
+# Trunk from the root mux north to its own row, east to the centre and north again to the tree's row, in equal
+# steps of at most trunk_step. The trunk's row lies trunk_drop below the tree's, so that the trunk does not run
+# beside the west arms of the H-tree: on the tree's row it ran alongside every west arm and loaded each with 1 to
+# 3.6 fF of coupling, and the west half saw the clock 4.5 ps after the east half at the pair level (top-r37). The
+# last trunk buffer drives the two centre buffers and the centre gate tap.
+set trunk_drop $::env(TPF_TRUNK_DROP)
 lassign [pin_centre $root_output] start_x start_y
-set rise [expr {$tree_y - $start_y}]
-set length [expr {$rise + $centre_x - $start_x}]
+set trunk_y [expr {$tree_y - $trunk_drop}]
+set rise [expr {$trunk_y - $start_y}]
+set run [expr {$centre_x - $start_x}]
+set length [expr {$rise + $run + $trunk_drop}]
 set steps [expr {int(ceil($length / $trunk_step))}]
 set next [list [input_of $west] [input_of $east]]
 if {[llength $centre_gate_sinks]} {
@@ -168,20 +174,25 @@ for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
     if {$along <= $rise} {
         set x $start_x
         set y [expr {$start_y + $along}]
-    } else {
+    } elseif {$along <= $rise + $run} {
         set x [expr {$start_x + $along - $rise}]
-        set y $tree_y
+        set y $trunk_y
+    } else {
+        set x $centre_x
+        set y [expr {$trunk_y + $along - $rise - $run}]
     }
     set inst [buffer clk_trunk_$step $next [expr {$x + 1.0}] $y $trunk_cell]
     set next [list [input_of $inst]]
     lappend trunk $inst
 }
 
-# Double spacing on the trunk and H-tree, which the sizers leave alone. M6 and M7 take only widths of 32, 160,
-# 288, 416 and 544 nm, so a double width (64 nm) is not legal there, and the router laid such a rule's wires at
-# 32 nm without its spacing (top-r12 to top-r16). The rule keeps the least width and doubles the spacing, which
-# the router keeps and the tree's estimates then price as routed.
-create_ndr -name clock_trunk -spacing {M6:M7 *2}
+# Four times the least spacing on the trunk and H-tree, which the sizers leave alone. M6 and M7 take only widths
+# of 32, 160, 288, 416 and 544 nm, so a double width (64 nm) is not legal there, and the router laid such a rule's
+# wires at 32 nm without its spacing (top-r12 to top-r16). The rule keeps the least width and widens the spacing,
+# which the router keeps. At twice the spacing the tree's nets carried up to 5.7 fF each of coupling to the wires
+# beside them (top-r37), up to a third of their load, and it moved from run to run (top-r32, top-r33); at four
+# times it is 0 to 3.8 fF, and the lane pins see the clock 7 to 10 ps sooner (top-r39 against top-r38).
+create_ndr -name clock_trunk -spacing {M6:M7 *4}
 set trunk_nets [list [$root_net getName]]
 set tree [concat $trunk [list $west $east $west_arm $east_arm] $pair_level $lane_level]
 foreach inst $tree {

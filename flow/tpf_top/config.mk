@@ -106,6 +106,9 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 # which grows with the square of the step. With sign-off's extraction, steps of 125 um put the lane pins at 452 to
 # 465 ps (top-r26) and steps of 170 um at 458 to 469 ps (top-r31).
 export TPF_TRUNK_STEP = 125
+# The trunk runs east on a row of its own, this far below the H-tree's row, in um: on the H-tree's row it ran
+# beside the west arms, which saw the clock 4.5 ps after the east ones (top-r37)
+export TPF_TRUNK_DROP = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 
