@@ -123,9 +123,11 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/stage_setup.tcl
 
 # ECO: the scan inputs of the top's own chains get held delay buffers ahead of the repair, and the input port
 # paths under 6 ps of hold at FF after it, as long as their setup at SS keeps 6 ps. Routing the new buffers took
-# up to 5.4 ps of that setup (top-r31), and a floor of 8 ps left hold at -0.1 ps (top-r32).
+# up to 5.4 ps of that setup (top-r31), and a floor of 8 ps left hold at -0.1 ps (top-r32). Input port paths
+# under 6 ps of setup at SS then get SLVT twins for the LVT buffers of their hold chains, as long as their hold
+# at FF keeps 6 ps and the swap's cost.
 export ECO_PRE_REPAIR_TCL = $(TOP_FLOW_DIR)/eco_pre_repair.tcl
-export ECO_POST_REPAIR_TCL = $(TOP_FLOW_DIR)/eco_port_hold.tcl
+export ECO_POST_REPAIR_TCL = $(TOP_FLOW_DIR)/eco_post_repair.tcl
 export ECO_PORT_HOLD_MARGIN = 6
 export ECO_PORT_SETUP_FLOOR = 6
 
