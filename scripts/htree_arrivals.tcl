@@ -1,4 +1,5 @@
-# Arrival of core_clk at each cell of the top's trunk and H-tree, flat, at one corner and without derates
+# Arrival of core_clk at each cell of the top's trunk and H-tree, and the range and mean of its arrival at the top's
+# own registers, flat, at one corner and without derates
 #   sta -no_init -exit scripts/htree_arrivals.tcl
 # HTREE_CORNER (SS or FF), HTREE_TOP_NETLIST, HTREE_TOP_SPEF, HTREE_LANE_NETLIST and HTREE_LANE_SPEF name the
 # inputs; FLOW_HOME the flow with its ASAP7 platform. The top's parasitics may be the flow's or sign-off's.
@@ -42,3 +43,19 @@ foreach cell $cells {
     puts [format "%-22s %-22s %9.1f %9.1f  %s" $cell [get_property [get_cells $cell] ref_name] [arrival $cell/A] \
               [arrival $cell/Y] [join $loads { }]]
 }
+
+# core_clk's arrival at the clock pins of the top's own rising-edge registers (every one outside the lanes)
+set times {}
+foreach pin [all_registers -rise_clock core_clk -clock_pins] {
+    if {[string match u_lane* [get_full_name $pin]]} continue
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+        puts "HTREE FAIL: no arrival at [get_full_name $pin]"
+        exit 1
+    }
+    lappend times $time
+}
+if {![llength $times]} { puts "HTREE FAIL: no register of the top's own sees core_clk"; exit 1 }
+puts [format "top registers on core_clk: %d, from %.1f to %.1f ps, mean %.1f ps" [llength $times] \
+          [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+          [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
