@@ -110,42 +110,43 @@ sensor sequencer is:
 
 The range below is that of every register of the top's own logic, which holds the
 port registers, measured without derates by the flat timing of the routed top with
-its lanes (runs top-r37 and lane-r10, ``make -f scripts/flat_timing.mk flat-timing``).
+its lanes (runs top-r41 and lane-r10, ``make -f scripts/flat_timing.mk flat-timing``).
 The port registers themselves sit in a fence at the south edge and lie inside it.
 
 .. csv-table::
    :header: "Corner", "Minimum (ps)", "Maximum (ps)", "Mean, port budgets (ps)"
 
-   "SS, 0.63 V, 100 C", "577.8", "602.2", "592.2"
-   "FF, 0.77 V", "394.1", "436.8", "427.4"
+   "SS, 0.63 V, 100 C", "564.6", "590.2", "575.4"
+   "FF, 0.77 V", "385.7", "422.6", "413.1"
 
-The mean is that of every register of the top, as the block's own sign-off takes it
-one corner at a time, and was read without derates in a timing session of the
-routed top alone on the same layout. In the block's sign-off of top-r37 the input
-port paths keep at least 6.6 ps of hold at FF (``res_ready``), 11.2 ps of hold in
-shift and 8.1 ps of setup at SS (``band_index[0]``), and the output paths at least
-115.7 ps of setup at SS and 63.8 ps of hold at FF. A chip clock that arrives off the
-mean is taken from the chip's own share.
+The mean is that of the top's 3,911 registers on ``core_clk`` (its nine SRAMs among
+them), the set from which the block's own sign-off picks its port reference one corner
+at a time. It was read without derates on the same layout, flat, by
+``scripts/htree_arrivals.tcl``. In the block's sign-off of top-r41 the input port
+paths keep at least 6.7 ps of hold at FF (``res_ready``), 13.2 ps of hold in shift
+and 6.9 ps of setup at SS (``band_index[2]``), and the output paths at least 119.4 ps
+of setup at SS and 62.5 ps of hold at FF. A chip clock that arrives off the mean is
+taken from the chip's own share.
 
-``core_clk`` reaches every flop of the block between 577.8 and 618.1 ps after the pin
-at SS and between 394.1 and 458.2 ps at FF, with 40.3 and 64.0 ps of skew, within the
+``core_clk`` reaches every flop of the block between 564.6 and 603.6 ps after the pin
+at SS and between 385.7 and 444.8 ps at FF, with 39.0 and 59.1 ps of skew, within the
 specification's cap of 650 ps and skew of 120 ps. With the SRAM clock pins, whose
-models are estimates, the latest sink is at 627.5 ps at SS and the skew is 111.3 ps.
-The lanes' ``core_clk`` pins see the clock 418.6 to 428.9 ps after the block's pin at
-SS and 320.1 to 330.3 ps at FF, against a budget of 420 ps at SS, which six of the
-eight lanes miss (see Status).
+models are estimates, the latest sink is at 613.0 ps at SS and the skew is 109.7 ps.
+The lanes' ``core_clk`` pins see the clock 406.7 to 414.8 ps after the block's pin at
+SS and 309.4 to 317.2 ps at FF, within the budget of 420 ps at SS for the top's part
+of the tree.
 
 Link capture
 ------------
 
 Each lane captures its link in 26 flops at the ``rx_`` pins. The table gives, for
 every lane, the latest ``rx_clk`` arrival at those flops, the worst capture setup and
-hold slack, and the data-to-clock skew, from the same flat timing run (top-r37 with
+hold slack, and the data-to-clock skew, from the same flat timing run (top-r41 with
 lane-r10). The limits are 380 ps of insertion and 40 ps of skew. The skew here is
 the larger of the spreads of the late and of the early data-to-clock offsets. The
 project's routed clock check takes the latest late offset less the earliest early
 one, which also counts the data path's rise and fall difference, and reads 29.7 to
-31.9 ps at SS and 10.7 to 11.4 ps at FF.
+31.9 ps at SS and 10.7 to 11.4 ps at FF (top-r41 with lane-r10).
 
 .. csv-table::
    :header: "Lane", "Insertion SS", "Insertion FF", "Setup SS", "Setup FF", "Hold SS", "Hold FF", "Skew SS", "Skew FF"
@@ -158,7 +159,7 @@ one, which also counts the data path's rise and fall difference, and reads 29.7 
    "4", "191.2", "117.9", "191.8", "211.8", "114.6", "145.9", "16.7", "5.0"
    "5", "191.2", "118.0", "191.7", "211.8", "114.6", "145.8", "16.7", "5.0"
    "6", "191.3", "118.1", "191.9", "211.9", "114.5", "145.8", "16.7", "5.0"
-   "7", "191.5", "118.1", "192.0", "212.0", "114.4", "145.7", "16.7", "5.0"
+   "7", "191.5", "118.1", "192.0", "212.0", "114.3", "145.7", "16.7", "5.0"
 
 All figures are in ps. The timing views of the block rest on the abstract SRAM
 models, so every timing figure that passes through an SRAM is an estimate.
@@ -179,7 +180,7 @@ the package and bumps is the chip's.
 
 The supply pins are ``VDD`` and ``VSS`` on M9 at the top (49 straps each in the
 LEF) and on M6 at each lane. Power at TT on the sustained workload is 52.20 mW a lane
-(lane-r10) and 494.6 mW for the block (top-r37), in the block's own sign-off runs,
+(lane-r10) and 494.6 mW for the block (top-r41), in the block's own sign-off runs,
 with the 57 SRAMs counted at what their Liberty states, so both are estimates. Of
 the 3% of static drop, each lane uses 0.34% on ``VDD`` and 0.51% on ``VSS`` of its
 1.0%, and the top 1.23% on ``VDD`` and 1.26% on ``VSS`` of its 2.0%, which leaves the chip's package and bumps
@@ -277,7 +278,7 @@ runs at up to 100 MHz. For capture, ``scan_en`` is 0 with ``scan_mode`` still 1.
 ``scan_en`` is also the test enable of every clock gate. The tester holds every
 reset inactive (high) during scan. Each lane's four chains hold 2,668 flops each
 (10,672 in all), the top's chains 32 to 34 hold 1,065 flops each and chain 35 holds
-1,063, with lockup latches where a chain changes clock (runs lane-r10 and top-r37,
+1,063, with lockup latches where a chain changes clock (runs lane-r10 and top-r41,
 ``make -f scripts/checks.mk check-scan-lane check-scan-top``). The exact order comes
 with the netlist.
 
@@ -285,16 +286,16 @@ with the netlist.
 Status
 ======
 
-Release 1.1 is commit 4211326. The lane's whole sign-off run gives SIGNOFF PASS
-(lane-r10), and the top's gives SIGNOFF PASS (top-r37), both from one ``make
-signoff`` of a clean checkout. ``core_clk`` reaches the latest flop 618.1 ps after
-the pin at SS against a cap of 650 ps, and every port path keeps 5 ps or more in the
-block's sign-off. One item stays open: the pins of lanes 0 to 5 see ``core_clk``
-421.3 to 429.2 ps after the block's pin at SS against a budget of 420 ps for the
-top's part of the tree, so the block is not signed off as a whole. The chip's
-clock to the formatter and sequencer must come within the port registers' range
-above. Every timing figure through an SRAM, and the power, rests on the kit's
-abstract SRAM models and is an estimate.
+Release 1.2 is commit 931aa7c. One ``make signoff`` of a clean checkout of it, with
+the locked limits beside it, gives SIGNOFF PASS at the lane (lane-r10) and at the top
+(top-r41), ``lock`` included, and every one of the project's own checks passes, the
+routed clock check included. The block is signed off as a whole. ``core_clk``
+reaches the latest flop 603.6 ps after the pin at SS against a cap of 650 ps, the
+lanes' pins 406.7 to 414.8 ps after it against the top's budget of 420 ps, and every
+port path keeps 5 ps or more in the block's sign-off. The chip's clock to the
+formatter and sequencer must come within the port registers' range above. Every
+timing figure through an SRAM, and the power, rests on the kit's abstract SRAM models
+and is an estimate.
 
 
 Hand-off views

@@ -80,8 +80,8 @@ capacity less the global router's 25% adjustment at the end of global routing; n
 DRC is the router's violation count after detailed routing. Area is standard cells and macros at the final
 stage. The sign-off command's figures for these runs are in the records.
 
-``signoff.csv`` is written by ``signoff run --record``, last by the release run of release 1.1, for tpf_lane from
-run lane-r10 and for tpf_top from run top-r37, and holds the figures that later runs are compared with.
+``signoff.csv`` is written by ``signoff run --record``, last by the release run of release 1.2, for tpf_lane from
+run lane-r10 and for tpf_top from run top-r41, and holds the figures that later runs are compared with.
 
 Records: ``lane_place.rst``, ``first_full_pass.rst``, ``lane_boundary_fence.rst``, ``top_floorplan.rst``,
 ``top_output_queue.rst``, ``top_clock_rule.rst``, ``top_clock_spacing.rst``, ``top_port_timing.rst``,

@@ -16,16 +16,16 @@ tpf_lane,timed_endpoints,44100
 tpf_lane,wire_length_um,350432
 tpf_top,bench_batch_cycles,56
 tpf_top,bench_dropped,0
-tpf_top,cell_area_um2,3990.06
+tpf_top,cell_area_um2,3938.42
 tpf_top,core_area_um2,304583
 tpf_top,die_area_um2,310971
 tpf_top,excepted_endpoints,1381
 tpf_top,exceptions,24
-tpf_top,hold_slack_ns,0.006592
+tpf_top,hold_slack_ns,0.006724
 tpf_top,max_delays_ns,17.79
 tpf_top,period_ns,0.68
-tpf_top,power_mw,494.639
-tpf_top,setup_slack_ns,0.008103
+tpf_top,power_mw,494.607
+tpf_top,setup_slack_ns,0.00687
 tpf_top,synth_cells,13728
 tpf_top,timed_endpoints,21370
-tpf_top,wire_length_um,544252
+tpf_top,wire_length_um,541657

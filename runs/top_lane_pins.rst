@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Lane core_clk pins: the H-tree's imbalance (r38 to r41)
-=====================================================
+=======================================================
 
 The specification gives the top's part of the ``core_clk`` tree 420 ps at SS, from the port to each lane's
 ``core_clk`` pin. In top-r37 with lane-r10 the routed clock check read the pins of lanes 0 to 5 at 421.3 to
