@@ -58,7 +58,13 @@ four times the least spacing in place of two.
 Equivalence and CI
 ==================
 
-``make signoff`` does not run the equivalence proofs; CI does (``.ci/run``, which calls ``make ci``).
+``make signoff`` does not run the equivalence proofs; CI does (``.ci/run``, which calls ``make ci``). A CI run
+of commit 9391161, the release commit with this round's records, from a fresh clone with an empty HOME, passed
+in 1,948 s. It rebuilt the same layouts, passed the sign-off function groups (lock, design, bench, coverage,
+mutants), the early constraint checks and the sealed groups (placement, macros, grid, routing) of both levels,
+the project's checks with 9 of 9 bad inputs rejected, the scan shift and flat timing with their bad inputs, and
+proved both levels' final netlists EQUIVALENT to the RTL; the changed lane and top netlists were each rejected
+(NOT-EQUIVALENT, exit 1).
 
 Hand-off views
 ==============
