@@ -248,9 +248,31 @@ Result stream
 
 The top computes one result per zone. Let d = peak - offset as a signed 17-bit
 value, where the offset comes from the calibration word of the zone (see
-`Calibration words`_). If d < 0, d = 0. The range is (d[15:0] x ``SCALE``) >> 8,
-the bits [31:8] of the 32-bit product. An empty result has range 0. With an offset
-of 200 and ``SCALE`` = 0x0100, the peak of 1014 gives a range of 814.
+`Calibration words`_). If d < 0, d = 0. The range is the product d[15:0] x ``SCALE``
+rounded to a whole unit, with halves rounded up:
+
+    range = (d[15:0] x ``SCALE`` + 128) >> 8
+
+It always fits 24 bits (d = 65,535 with ``SCALE`` = 0xFFFF gives 0xFFFE00). An empty
+result has range 0, and so does a result with d < 0. With an offset of 200 and
+``SCALE`` = 0x0100, the peak of 1014 gives a range of 814, since ``SCALE`` = 0x0100
+gives the same range with or without rounding. The range unit takes three cycles.
+
+The table gives results that the testbench checks, as d, ``SCALE`` and the range.
+
+.. csv-table::
+   :header: "d", "``SCALE``", "range"
+
+   "1", "0x0180", "2"
+   "3", "0x0180", "5 (4.5, a half, rounded up)"
+   "1", "0x017F", "1"
+   "1", "0x0081", "1"
+   "65,535", "0xFFFF", "0xFFFE00"
+   "65,535", "0x0081", "0x80FF"
+
+Release 1.2's layout truncates instead: its range is bits [31:8] of the product,
+(d[15:0] x ``SCALE``) >> 8, which reads on average half a unit low (1, 4 and 0 in
+the first, second and fourth rows above, the others alike). Release 1.3 rounds.
 
 .. csv-table::
    :header: "Bits", "Field"

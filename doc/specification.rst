@@ -259,7 +259,12 @@ Calibration and range
 Each result reads its offset from the calibration SRAMs, which hold one 16-bit
 offset for every zone of the frame, addressed by the band of the result's half,
 its lane and its pixel. A pipelined multiplier then computes the range as the peak
-less the offset, clamped at zero, times the scale factor ``SCALE``. A calibration
+less the offset, clamped at zero, times the scale factor ``SCALE``, rounded to the
+nearest unit with halves up. The rounding adds bit 7 of the product into the sum
+of the partial products as a carry, so it keeps the multiplier's two stages and
+adds one register. Release 1.2's layout truncates the product instead, and so
+reads half a unit low on average. Release 1.3 makes the change as an ECO on that
+layout, recorded with the runs. A calibration
 write from the ring may arrive at any time. It takes the SRAM port for one cycle,
 and the result pipeline stalls for that cycle.
 
@@ -705,7 +710,8 @@ Calibration and band buffer
 Arithmetic widths
    The window end is at most 65,535 + 65,535 = 131,070, under 2\ :sup:`17`. The sum
    of offsets inside a window is at most 32 x 65,535 = 2,097,120, under
-   2\ :sup:`21`. The range is the 24 upper bits of a 16 x 16-bit product.
+   2\ :sup:`21`. The range is the 24 upper bits of a 16 x 16-bit product plus 128,
+   which still fits, since (65,535 x 65,535 + 128) >> 8 = 0xFFFE00.
 
 Link and FIFO
    The link carries 12 bits on each of the two edges of an 800 MHz clock, one 24-bit
