@@ -154,7 +154,8 @@
       "build/eco/range_rounding/src/tb/tpf_top_tb.sv"
     ],
     "inc": [
-      "build/eco/range_rounding/src/tb"
+      "build/eco/range_rounding/src/tb",
+      "build/eco/range_rounding/src"
     ],
     "plusargs": [
       "+test=workload",
