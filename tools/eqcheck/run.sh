@@ -17,6 +17,10 @@ export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 [ -f "$netlist" ] || { echo "eqcheck: no netlist $netlist"; exit 1; }
 [ -f "$vars" ] || { echo "eqcheck: no flow variables $vars"; exit 1; }
 
+# A variant, such as an ECO, names its own sources and clocks in a design description of its own
+design=${EQCHECK_DESIGN:-$root/designs/$level.json}
+[ -f "$design" ] || { echo "eqcheck: no design description $design"; exit 1; }
+
 # eqcheck refuses paths through links and inputs beside its job, so it runs in the real folder with inputs in in/
 mkdir -p "$work"
 work=$(cd "$work" && pwd -P)
@@ -53,7 +57,7 @@ for library in $(. "$in/vars.sh" && echo "$LIB_FILES"); do
 done
 
 # Reference
-sources=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$root/designs/$level.json")
+sources=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 reference_options=()
 for library in "${libraries[@]}"; do reference_options+=(--lib "$library"); done
 for box in $boxes; do reference_options+=(--blackbox "$box"); done
@@ -78,7 +82,7 @@ python3 "$root/tools/eqcheck/job.py" strip "$in/placed.v" "$in/net.v" --top "$le
 job_options=()
 for library in "${libraries[@]}"; do job_options+=(--library "$library"); done
 for constant in $constants; do job_options+=(--constant "$constant"); done
-python3 "$root/tools/eqcheck/job.py" job --design "$root/designs/$level.json" \
+python3 "$root/tools/eqcheck/job.py" job --design "$design" \
     --reference in/ref.v --candidate in/net.v "${job_options[@]}" "${hints[@]}" \
     --threads "$threads" --wall "${EQCHECK_WALL:-3600}" --memory "${EQCHECK_MEMORY:-14}" -o "$work/job.yaml"
 
