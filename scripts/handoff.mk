@@ -18,7 +18,11 @@ HANDOFF_MODEL_SDC_tpf_top := func.sdc
 
 HANDOFF_BLOCK_VIEWS := $(HANDOFF_SOURCE)/tpf_lane/views
 
-handoff_results = $(HANDOFF_SOURCE)/$(1)/results/asap7/$(1)/base
+# Flow variant of each level's routed database. The top is handed off as the range rounding ECO left it.
+HANDOFF_VARIANT_tpf_lane ?= base
+HANDOFF_VARIANT_tpf_top ?= range_rounding
+
+handoff_results = $(HANDOFF_SOURCE)/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT_$(1))
 
 .PHONY: handoff handoff-lane handoff-top check-handoff check-handoff-bad
 
@@ -30,10 +34,11 @@ handoff:
 	@cd $(HANDOFF_DIR) && { \
 		echo "# Hand-off views of tpf_top and tpf_lane, written by 'make handoff' at $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
 		echo "# from the routed databases in $(HANDOFF_SOURCE), with the project at $$(git -C $(CURDIR) describe --always --dirty)"; \
-		for level in tpf_top tpf_lane; do \
-			echo "# $$level parasitics: $(call handoff_results,$$level)/6_final.spef, extracted by" \
-				"$$(sed -n 's/^\*PROGRAM "\(.*\)"/\1/p;/^\*PROGRAM/q' $${level}_slow.spef)"; \
-		done; \
+		echo "# tpf_top from its flow variant $(HANDOFF_VARIANT_tpf_top), tpf_lane from $(HANDOFF_VARIANT_tpf_lane)"; \
+		echo "# tpf_top parasitics: $(call handoff_results,tpf_top)/6_final.spef, extracted by" \
+			"$$(sed -n 's/^\*PROGRAM "\(.*\)"/\1/p;/^\*PROGRAM/q' tpf_top_slow.spef)"; \
+		echo "# tpf_lane parasitics: $(call handoff_results,tpf_lane)/6_final.spef, extracted by" \
+			"$$(sed -n 's/^\*PROGRAM "\(.*\)"/\1/p;/^\*PROGRAM/q' tpf_lane_slow.spef)"; \
 		sha256sum tpf_top.* tpf_top_*.* tpf_lane.* tpf_lane_*.*; } > MANIFEST
 	@echo "handoff: views in $(HANDOFF_DIR), listed in MANIFEST"
 
