@@ -69,6 +69,7 @@ top-r38     tpf_top   ECO          (working)   +3.1          0        +7.3     9
 top-r39     tpf_top   ECO          (working)   +5.3          0        +6.5     17 edges 0         175,478 (58%)
 top-r40     tpf_top   ECO          (working)   +3.3          0        +6.5     17 edges 0         n/r
 top-r41     tpf_top   ECO          22f4440     +7.3          0        +6.5     17 edges 0         175,478 (58%)
+top-e1      tpf_top   range ECO    fc7f9ff     +7.2          0        +6.3     none     0         175,487 (58%)
 =========== ========= ============ =========== ============= ======== ======== ======== ========= ==================
 
 Routed rows come from the flow's final report at SS (setup) and FF (hold), with the extracted parasitics of the
@@ -78,11 +79,12 @@ extraction, which gave the top's clock about 6% too little delay (``top_port_tim
 top-s6 of ``top_clock_spacing.rst`` were read the earlier way. Overflow is the count of gcell edges over the
 capacity less the global router's 25% adjustment at the end of global routing; none was short of real tracks.
 DRC is the router's violation count after detailed routing. Area is standard cells and macros at the final
-stage. The sign-off command's figures for these runs are in the records.
+stage. The sign-off command's figures for these runs are in the records. Row top-e1 is the range rounding ECO on
+top-r41's final database (``eco_range_rounding.rst``), whose incremental global route left no overflow.
 
 ``signoff.csv`` is written by ``signoff run --record``, last by the release run of release 1.2, for tpf_lane from
 run lane-r10 and for tpf_top from run top-r41, and holds the figures that later runs are compared with.
 
 Records: ``lane_place.rst``, ``first_full_pass.rst``, ``lane_boundary_fence.rst``, ``top_floorplan.rst``,
 ``top_output_queue.rst``, ``top_clock_rule.rst``, ``top_clock_spacing.rst``, ``top_port_timing.rst``,
-``capture_and_insertion.rst``, ``top_lane_pins.rst``.
+``capture_and_insertion.rst``, ``top_lane_pins.rst``, ``eco_range_rounding.rst``.
