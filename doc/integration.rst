@@ -110,7 +110,7 @@ sensor sequencer is:
 
 The range below is that of every register of the top's own logic, which holds the
 port registers, measured without derates by the flat timing of the routed top with
-its lanes (runs top-r41 and lane-r10, ``make -f scripts/flat_timing.mk flat-timing``).
+its lanes (runs top-e1 and lane-r10, ``make -f scripts/flat_timing.mk flat-timing``).
 The port registers themselves sit in a fence at the south edge and lie inside it.
 
 .. csv-table::
@@ -119,13 +119,13 @@ The port registers themselves sit in a fence at the south edge and lie inside it
    "SS, 0.63 V, 100 C", "564.6", "590.2", "575.4"
    "FF, 0.77 V", "385.7", "422.6", "413.1"
 
-The mean is that of the top's 3,911 registers on ``core_clk`` (its nine SRAMs among
+The mean is that of the top's 3,912 registers on ``core_clk`` (its nine SRAMs among
 them), the set from which the block's own sign-off picks its port reference one corner
 at a time. It was read without derates on the same layout, flat, by
-``scripts/htree_arrivals.tcl``. In the block's sign-off of top-r41 the input port
-paths keep at least 6.7 ps of hold at FF (``res_ready``), 13.2 ps of hold in shift
-and 6.9 ps of setup at SS (``band_index[2]``), and the output paths at least 119.4 ps
-of setup at SS and 62.5 ps of hold at FF. A chip clock that arrives off the mean is
+``scripts/htree_arrivals.tcl``. In the block's sign-off of top-e1 the input port
+paths keep at least 6.9 ps of hold at FF (``res_ready``), 13.2 ps of hold in shift
+and 6.7 ps of setup at SS (``band_index[2]``), and the output paths at least 119.6 ps
+of setup at SS and 62.4 ps of hold at FF. A chip clock that arrives off the mean is
 taken from the chip's own share.
 
 ``core_clk`` reaches every flop of the block between 564.6 and 603.6 ps after the pin
@@ -141,12 +141,12 @@ Link capture
 
 Each lane captures its link in 26 flops at the ``rx_`` pins. The table gives, for
 every lane, the latest ``rx_clk`` arrival at those flops, the worst capture setup and
-hold slack, and the data-to-clock skew, from the same flat timing run (top-r41 with
+hold slack, and the data-to-clock skew, from the same flat timing run (top-e1 with
 lane-r10). The limits are 380 ps of insertion and 40 ps of skew. The skew here is
 the larger of the spreads of the late and of the early data-to-clock offsets. The
 project's routed clock check takes the latest late offset less the earliest early
 one, which also counts the data path's rise and fall difference, and reads 29.7 to
-31.9 ps at SS and 10.7 to 11.4 ps at FF (top-r41 with lane-r10).
+31.9 ps at SS and 10.7 to 11.4 ps at FF (top-e1 with lane-r10).
 
 .. csv-table::
    :header: "Lane", "Insertion SS", "Insertion FF", "Setup SS", "Setup FF", "Hold SS", "Hold FF", "Skew SS", "Skew FF"
@@ -180,7 +180,7 @@ the package and bumps is the chip's.
 
 The supply pins are ``VDD`` and ``VSS`` on M9 at the top (49 straps each in the
 LEF) and on M6 at each lane. Power at TT on the sustained workload is 52.20 mW a lane
-(lane-r10) and 494.6 mW for the block (top-r41), in the block's own sign-off runs,
+(lane-r10) and 494.6 mW for the block (top-e1), in the block's own sign-off runs,
 with the 57 SRAMs counted at what their Liberty states, so both are estimates. Of
 the 3% of static drop, each lane uses 0.34% on ``VDD`` and 0.51% on ``VSS`` of its
 1.0%, and the top 1.23% on ``VDD`` and 1.26% on ``VSS`` of its 2.0%, which leaves the chip's package and bumps
@@ -277,8 +277,9 @@ The block has 36 scan chains, four per lane and four in the top, on
 runs at up to 100 MHz. For capture, ``scan_en`` is 0 with ``scan_mode`` still 1.
 ``scan_en`` is also the test enable of every clock gate. The tester holds every
 reset inactive (high) during scan. Each lane's four chains hold 2,668 flops each
-(10,672 in all), the top's chains 32 to 34 hold 1,065 flops each and chain 35 holds
-1,063, with lockup latches where a chain changes clock (runs lane-r10 and top-r41,
+(10,672 in all), the top's chains 32 and 34 hold 1,065 flops, chain 33 holds 1,066
+and chain 35 holds 1,063, with lockup latches where a chain changes clock (runs
+lane-r10 and top-e1,
 ``make -f scripts/checks.mk check-scan-lane check-scan-top``). The exact order comes
 with the netlist.
 
@@ -286,16 +287,21 @@ with the netlist.
 Status
 ======
 
-Release 1.2 is commit 931aa7c. One ``make signoff`` of a clean checkout of it, with
-the locked limits beside it, gives SIGNOFF PASS at the lane (lane-r10) and at the top
-(top-r41), ``lock`` included, and every one of the project's own checks passes, the
-routed clock check included. The block is signed off as a whole. ``core_clk``
-reaches the latest flop 603.6 ps after the pin at SS against a cap of 650 ps, the
-lanes' pins 406.7 to 414.8 ps after it against the top's budget of 420 ps, and every
-port path keeps 5 ps or more in the block's sign-off. The chip's clock to the
-formatter and sequencer must come within the port registers' range above. Every
-timing figure through an SRAM, and the power, rests on the kit's abstract SRAM models
-and is an estimate.
+Release 1.3 is commit 72bbd99. One ``make signoff`` of a clean checkout of it, with
+the locked limits beside it, gives SIGNOFF PASS at the lane (lane-r10) and for the
+range rounding ECO's top (top-e1), ``lock`` and ``frozen`` included, and every one of
+the project's own checks passes on both tops, the routed clock check included. The
+block is signed off as a whole. ``core_clk`` reaches the latest flop 603.6 ps after
+the pin at SS against a cap of 650 ps, the lanes' pins 406.7 to 414.8 ps after it
+against the top's budget of 420 ps, and every port path keeps 5 ps or more in the
+block's sign-off. The chip's clock to the formatter and sequencer must come within
+the port registers' range above. Every timing figure through an SRAM, and the power,
+rests on the kit's abstract SRAM models and is an estimate.
+
+From release 1.3 the range on ``res_data`` is rounded to nearest with halves up,
+where release 1.2 truncated it, so a host that added half a unit to make up for the
+truncation must stop doing so. Everything else at the ports is as in release 1.2,
+and the hand-off views of the top are written from the ECO's layout.
 
 
 Hand-off views

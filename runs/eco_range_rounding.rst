@@ -92,7 +92,8 @@ Figures
 =======
 
 Sign-off's timing of top-e1 (``signoff run --only`` on the groups of timing, layout, equivalence and frozen
-figures, on the working build at commit 52a1c9f) against release 1.2's whole run of top-r41, in ns:
+figures, on the working build at commit 52a1c9f) against release 1.2's whole run of top-r41, in ns. The whole
+run of release 1.3 (``release_1.3.rst``) gave the same figures on the same layout.
 
 ================ =========== =========== =========== =========== ============================================
 Mode and corner  Setup r41   Setup e1    Hold r41    Hold e1     Worst path after the ECO

@@ -29,3 +29,18 @@ tpf_top,setup_slack_ns,0.00687
 tpf_top,synth_cells,13728
 tpf_top,timed_endpoints,21370
 tpf_top,wire_length_um,541657
+tpf_top_range_rounding,bench_batch_cycles,56
+tpf_top_range_rounding,bench_dropped,0
+tpf_top_range_rounding,cell_area_um2,3947.24
+tpf_top_range_rounding,core_area_um2,304583
+tpf_top_range_rounding,die_area_um2,310971
+tpf_top_range_rounding,excepted_endpoints,1381
+tpf_top_range_rounding,exceptions,24
+tpf_top_range_rounding,hold_slack_ns,0.006871
+tpf_top_range_rounding,max_delays_ns,17.79
+tpf_top_range_rounding,period_ns,0.68
+tpf_top_range_rounding,power_mw,494.633
+tpf_top_range_rounding,setup_slack_ns,0.006712
+tpf_top_range_rounding,synth_cells,13651
+tpf_top_range_rounding,timed_endpoints,21374
+tpf_top_range_rounding,wire_length_um,543369

@@ -13,6 +13,8 @@ NOTED = [
     ("mutants", r"^(all|control)$"),
     ("drc", r".*"),
     ("lvs", r".*"),
+    ("frozen", r".*"),
+    ("goals", r".*"),
 ]
 
 
