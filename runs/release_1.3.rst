@@ -29,8 +29,8 @@ Configuration                Whole sign-off run                                 
 order, outline, placement, the clock tree with its one new register excepted, and M8, M9 and V8), and ``goals``
 passed with 72 cells added (at most 286), none removed (at most 32) and 463 nets rerouted (at most 644), beside
 the specification's goals on the bench and the die. ``equiv`` proved the ECO's netlist equal to the patched RTL's
-synthesis, and ``rtl`` compared it with the patched RTL (27 of 15,075 points, in the multiplier's ``high_high``
-register, rest on random runs, as the command notes). Not applicable were ``antenna`` (the kit has no antenna
+synthesis, and ``rtl`` compared it with the patched RTL (27 of 15,075 points, the multiplier's ``high_high``
+bits among them, rest on random runs, as the command notes). Not applicable were ``antenna`` (the kit has no antenna
 rules), ``rebuilt`` and ``faults`` (none listed) and ``record``, since ``--record`` wrote the figures to
 ``signoff.csv``. At the lane ``frozen`` and ``levels`` were also not applicable.
 
