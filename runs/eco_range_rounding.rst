@@ -104,12 +104,34 @@ shift SS         4.3055      4.3054      0.035982    0.036004    setup: scan_in[
 shift FF         4.8129      4.8129      0.013244    0.013244    hold: even_word[5] to hold_result[7]/SI
 ================ =========== =========== =========== =========== ============================================
 
+The report lines, release 1.2's whole run of top-r41 first and release 1.3's of top-e1 second::
+
+    slack setup/func/SS: 0.00687 ns (at least 0), band_index[2] to u_band_control.take_band[2]$_DFF_P_/D [pass]
+    slack hold/func/SS: 0.035982 ns (at least 0), u_band_buffer.g_queue[2].entry[14]$_DFF_P_/QN to u_band_buffer.g_queue[3].entry[10]$_DFF_P_/SI [pass]
+    slack setup/func/FF: 0.14132 ns (at least 0), band_index[3] to u_band_control.take_band[3]$_DFF_P_/D [pass]
+    slack hold/func/FF: 0.006724 ns (at least 0), res_ready to u_band_buffer.res_data[52]$_DFFE_PP_/D [pass]
+    slack setup/shift/SS: 4.3055 ns (at least 0), scan_in[28] to u_lane7/scan_in[0] [pass]
+    slack hold/shift/SS: 0.035982 ns (at least 0), u_band_buffer.g_queue[2].entry[14]$_DFF_P_/QN to u_band_buffer.g_queue[3].entry[10]$_DFF_P_/SI [pass]
+    slack setup/shift/FF: 4.8129 ns (at least 0), scan_in[28] to u_lane7/scan_in[0] [pass]
+    slack hold/shift/FF: 0.013244 ns (at least 0), u_pairing.even_word[5]$_DFF_P_/QN to u_pairing.g_lane[6].hold_result[7]$_DFF_P_/SI [pass]
+
+    slack setup/func/SS: 0.006712 ns (at least 0), band_index[2] to u_band_control.take_band[2]$_DFF_P_/D [pass]
+    slack hold/func/SS: 0.036004 ns (at least 0), u_band_buffer.g_queue[2].entry[14]$_DFF_P_/QN to u_band_buffer.g_queue[3].entry[10]$_DFF_P_/SI [pass]
+    slack setup/func/FF: 0.14151 ns (at least 0), band_index[3] to u_band_control.take_band[3]$_DFF_P_/D [pass]
+    slack hold/func/FF: 0.006871 ns (at least 0), res_ready to u_band_buffer.res_data[52]$_DFFE_PP_/D [pass]
+    slack setup/shift/SS: 4.3054 ns (at least 0), scan_in[28] to u_lane7/scan_in[0] [pass]
+    slack hold/shift/SS: 0.036004 ns (at least 0), u_band_buffer.g_queue[2].entry[14]$_DFF_P_/QN to u_band_buffer.g_queue[3].entry[10]$_DFF_P_/SI [pass]
+    slack setup/shift/FF: 4.8129 ns (at least 0), scan_in[28] to u_lane7/scan_in[0] [pass]
+    slack hold/shift/FF: 0.013244 ns (at least 0), u_pairing.even_word[5]$_DFF_P_/QN to u_pairing.g_lane[6].hold_result[7]$_DFF_P_/SI [pass]
+
 The port paths keep at least 5 ps (band_index[2] at 6.7 ps). The multiplier's worst setup after the ECO is
 7.8 ps in the flow's timing (``product_high[23]``), against 40.2 ps before.
 
 Frozen figures from the same run: 72 cells added, 0 removed, resized or moved, and 463 nets rerouted, within the
 goals. Every kept item held (ports, pins, pin order, outline, placement, clock tree with the new register
-excepted, M8, M9 and V8). ``equiv`` proved the ECO's netlist equal to the patched RTL's synthesis, and ``rtl``
+excepted, M8, M9 and V8). The 98 filler cells that gave way are named in the ECO's log and not under the
+table's ``except``: the check counts no filler cell as a change, and a name under ``except`` that matches no
+change fails it, as a trial run with one filler listed showed. ``equiv`` proved the ECO's netlist equal to the patched RTL's synthesis, and ``rtl``
 compared it with the patched RTL. Cell area went from 3,938.4 to 3,947.2 um2 and wire from 541,657 to
 543,369 um, and IR drop (1.26%) and power (494.6 mW) stayed as released.
 
