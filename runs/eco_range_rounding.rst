@@ -66,7 +66,10 @@ lifted, and each new cell takes the run of freed sites where its wires to the ce
 shortest. The register's drivers go first, then three rounds place the rest again against where their
 neighbours now stand. The fillers that no new cell overlaps come back with their names and places, 98 gave
 way, and 87 new ones fill the gaps. The register joined ``clknet_leaf_4_clk_tap_45051`` and the chain ahead of
-``u_range.u_multiplier.high_low[9]``.
+``u_range.u_multiplier.high_low[9]``. The multiplier's registers have no clock gate, so the leaf net is all that
+the new register shares with its neighbours. ``make report-range-rounding`` then times the released and the ECO's
+top in both modes at SS and FF from their own extractions. The stage needed no timing repair, since the last
+trial met every check in that timing and in sign-off's, so the script holds none; a miss would show in both.
 
 Trials
 ======
