@@ -67,6 +67,13 @@ Liberty gives a ``core_clk`` insertion of 477.5 to 607.7 ps at SS, as in release
 Equivalence and CI
 ==================
 
-``make signoff`` does not run the equivalence proofs; CI does. The proof of the ECO's netlist against the patched
-sources gave EQUIVALENT on the working build, and both cases that must fail it, the netlist with the gate in
-front of a band buffer SRAM's enable changed and release 1.2's own netlist, gave NOT-EQUIVALENT (exit 1).
+``make signoff`` does not run the equivalence proofs; CI does (``.ci/run``, which calls ``make ci``). A CI run of
+commit 2347c76, the release commit with this round's records, from a fresh clone with an empty HOME, passed in
+3,102 s. It rebuilt the same layouts and the ECO, passed the sign-off function groups (lock, design, bench,
+coverage, mutants) of the lane, of release 1.2's top and of the ECO's configuration, the early and sealed groups
+of both levels, the flow-end checks, the project's checks of both tops with their bad inputs, and proved the
+lane's and release 1.2's top's final netlists EQUIVALENT to the RTL and the ECO's final netlist EQUIVALENT to the
+patched sources. The changed lane and top netlists, the ECO's netlist with the gate in front of a band buffer
+SRAM's enable changed, and release 1.2's own netlist against the patched sources were each rejected
+(NOT-EQUIVALENT, exit 1). The run took 52 minutes against the 30 that CI aims at, since the ECO's function groups,
+layout, checks and proofs come on top of release 1.2's. Later commits change only ``runs/``.
