@@ -165,7 +165,8 @@
       "+test=rx_reset",
       "+test=cal_write",
       "+test=registers",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=range_rounding"
     ]
   },
   "macros": [

@@ -294,7 +294,7 @@ package tpf_model_pkg;
     int row;
     int column;
     longint difference;
-    longint product;
+    longint range;
 
     pixel = int'(pix[46:40]);
     row = pixel / 20;
@@ -302,11 +302,12 @@ package tpf_model_pkg;
 
     difference = longint'(pix[15:0]) - longint'(offset[15:0]);
     if (difference < 0) difference = 0;
-    product = difference * longint'(scale[15:0]);
-    if (pix[38]) product = 0;
+    // Rounded to nearest, halves up
+    range = (difference * longint'(scale[15:0]) + 128) >>> 8;
+    if (pix[38]) range = 0;
 
     zone = '0;
-    zone[23:0] = product[31:8];
+    zone[23:0] = range[23:0];
     zone[39:24] = pix[31:16];
     zone[45:40] = pix[37:32];
     zone[46] = pix[38];

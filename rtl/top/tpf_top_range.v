@@ -1,4 +1,4 @@
-// Range scaling: clamp peak minus offset at zero, then multiply by SCALE (8.8).
+// Range scaling: clamp peak minus offset at zero, then multiply by SCALE (8.8) and round to nearest.
 // Latency is three cycles; an empty result gets range 0.
 module tpf_top_range #(
     parameter PAYLOAD = 48
