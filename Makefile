@@ -3,7 +3,6 @@ include tools/flow.mk
 include flow/tpf_top/Makefile.inc
 include tools/equivalence.mk
 include ci.mk
-include eco/range_rounding/Makefile.inc
 
 .PHONY: lane synth-lane floorplan-lane place-lane cts-lane grt-lane route-lane finish-lane eco-lane views-lane \
 	report-lane image-lane routed-image-lane clean-lane

@@ -18,9 +18,9 @@ HANDOFF_MODEL_SDC_tpf_top := func.sdc
 
 HANDOFF_BLOCK_VIEWS := $(HANDOFF_SOURCE)/tpf_lane/views
 
-# Flow variant of each level's routed database. The top is handed off as the range rounding ECO left it.
+# Flow variant of each level's routed database
 HANDOFF_VARIANT_tpf_lane ?= base
-HANDOFF_VARIANT_tpf_top ?= range_rounding
+HANDOFF_VARIANT_tpf_top ?= base
 
 handoff_results = $(HANDOFF_SOURCE)/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT_$(1))
 
