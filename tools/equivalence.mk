@@ -60,32 +60,3 @@ eqcheck-bad-top: eqcheck-top
 .PHONY: equivalence-lane equivalence-top
 equivalence-lane: eqcheck-bad-lane
 equivalence-top: eqcheck-bad-top
-
-# A variant of a level, such as an ECO, against the sources of its own design description, in folders named after
-# the variant. $(1) level, $(2) variant, $(3) netlist, $(4) flow variables, $(5) stages, $(6) hardened blocks,
-# $(7) design description
-define variant_equivalence
-	EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL=$(EQCHECK_WALL) EQCHECK_MEMORY=$(EQCHECK_MEMORY) \
-	EQCHECK_BOXES="$(strip $(6))" EQCHECK_REMOVED_PORTS="scan_out" EQCHECK_CONSTANTS="scan_en=0" \
-	EQCHECK_DESIGN=$(abspath $(7)) \
-		bash tools/eqcheck/run.sh $(1) $(abspath $(3)) $(abspath $(4)) $(abspath $(5)) $(EQCHECK_WORK)/$(2)
-endef
-
-# The variant's proof on a netlist that must fail it, with a counterexample (exit 1); $(1), $(2) and $(4) to $(7)
-# as above, $(3) the netlist and $(8) the case's name
-define variant_must_fail
-	status=0; EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL=900 EQCHECK_MEMORY=$(EQCHECK_MEMORY) \
-		EQCHECK_BOXES="$(strip $(6))" EQCHECK_REMOVED_PORTS="scan_out" EQCHECK_CONSTANTS="scan_en=0" \
-		EQCHECK_DESIGN=$(abspath $(7)) \
-		bash tools/eqcheck/run.sh $(1) $(abspath $(3)) $(abspath $(4)) $(abspath $(5)) \
-		$(EQCHECK_WORK)/$(8) || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "eqcheck: $(8) ended with $$status, not 1"; exit 1; fi
-	@echo "eqcheck: $(8) was rejected, as it must be"
-endef
-
-# The variant's proof again on its netlist with one gate changed; $(1) to $(7) as above, $(8) the change
-define variant_rejection
-	mkdir -p $(EQCHECK_WORK)/bad
-	python3 tests/cases/change_one_gate.py $(EQCHECK_WORK)/$(2)/in/placed.v $(EQCHECK_WORK)/bad/$(2).v.gz $(8)
-	$(call variant_must_fail,$(1),$(2),$(EQCHECK_WORK)/bad/$(2).v.gz,$(4),$(5),$(6),$(7),bad-$(2))
-endef

@@ -102,16 +102,3 @@ define extract
 		openroad -no_splash -no_init -exit -threads $(THREADS) flow/common/extract.tcl' \
 		> $(call level_logs,$(1))/extract_$(2).log 2>&1 || (tail -20 $(call level_logs,$(1))/extract_$(2).log; exit 1)
 endef
-
-# Synthesis of a level from other sources than its flow's, such as a patched copy of its RTL; $(2) is a shell
-# expression that lists the sources and $(3) the output folder
-define synthesize_sources
-	mkdir -p $(3)
-	bash -c 'set -o pipefail; . $(call level_objects,$(1))/vars.sh && export VERILOG_FILES="$(2)" && \
-		$(SYNTHESIS_EXE) tools/synth.tcl $(3) $(THREADS) 2>&1 | tee $(3)/synth.log'
-endef
-
-# The stock flow on a variant of a level, such as an ECO on its routed database; $(2) is the variant
-orfs_variant = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call level_work,$(1)) FLOW_VARIANT=$(2) \
-	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) TREE_LIMITS="$(TREE_LIMITS)"
