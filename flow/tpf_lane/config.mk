@@ -80,7 +80,13 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LANE_FLOW_DIR)/scan.tcl
-export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/capture_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/post_global_place.tcl
+# Spare cell groups for metal-only fixes (flow/common/spares.tcl), on tiles of about 23.4 by 22.5 um: six by six
+# over the core, and a group in each tile with 50 placed logic cells or more, which leaves out the tiles that the
+# SRAMs fill. The specification derives the count and the greatest distance from a logic cell to a group.
+export TPF_SPARE_PITCH_X = 23.4
+export TPF_SPARE_PITCH_Y = 22.5
+export TPF_SPARE_MIN_CELLS = 50
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 

@@ -41,7 +41,8 @@ if {$fast_mux ne "NULL"} {
 # lane pair or the centre.
 set lane_pins [lmap lane $lanes { pin_centre [$lane findITerm core_clk] }]
 set pin_y [lindex $lane_pins 0 1]
-set tree_y [expr {$pin_y - 6.0}]
+set tree_lines [clock_tree_lines]
+set tree_y [dict get $tree_lines tree_y]
 set lane_x [lmap pin $lane_pins { lindex $pin 0 }]
 set pair_x {}
 for {set k 0} {$k < 4} {incr k} {
@@ -157,7 +158,7 @@ set east [buffer clk_h0_1 [list [input_of $east_arm]] $centre_x $tree_y $trunk_c
 # last trunk buffer drives the two centre buffers and the centre gate tap.
 set trunk_drop $::env(TPF_TRUNK_DROP)
 lassign [pin_centre $root_output] start_x start_y
-set trunk_y [expr {$tree_y - $trunk_drop}]
+set trunk_y [dict get $tree_lines trunk_y]
 set rise [expr {$trunk_y - $start_y}]
 set run [expr {$centre_x - $start_x}]
 set length [expr {$rise + $run + $trunk_drop}]

@@ -97,6 +97,13 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan.tcl
+# Spare cell groups for metal-only fixes (flow/tpf_top/spares.tcl), on tiles of about 40 by 36 um, and a group in
+# each tile with 60 placed logic cells or more: along the lanes' south edges, round the SRAMs and the result logic,
+# and not in the empty strip ends, the channels or the link rows above the lanes, where the logic is sparse.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/spares.tcl
+export TPF_SPARE_PITCH_X = 40
+export TPF_SPARE_PITCH_Y = 36
+export TPF_SPARE_MIN_CELLS = 60
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 

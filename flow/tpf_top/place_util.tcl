@@ -109,3 +109,18 @@ proc clock_sinks {net} {
     }
     return $found
 }
+
+# Where the core_clk trunk and H-tree stand, in um, from the lanes' clock pins and the core_clk port: the H-tree's
+# row, the row of its taps, the trunk's row, the trunk's column up from the root and its column up to the
+# H-tree's centre. clock_trunk.tcl builds on these lines, and the spare cells keep clear of them.
+proc clock_tree_lines {} {
+    set lanes [lanes_in_order]
+    set pins [lmap lane $lanes { pin_centre [$lane findITerm core_clk] }]
+    set tree_y [expr {[lindex $pins 0 1] - 6.0}]
+    set xs [lmap pin $pins { lindex $pin 0 }]
+    set port_box [[lindex [[$::block findBTerm core_clk] getBPins] 0] getBBox]
+    return [dict create tree_y $tree_y tap_y [expr {$tree_y - 3.0}] \
+        trunk_y [expr {$tree_y - $::env(TPF_TRUNK_DROP)}] \
+        root_x [expr {[$port_box xMin] / double($::dbu) + 1.0}] \
+        centre_x [expr {[tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0}]]
+}
