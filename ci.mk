@@ -95,7 +95,8 @@ ci-equivalence:
 	$(MAKE) equivalence-lane
 	$(MAKE) equivalence-top
 
-# Both levels rebuilt from a clean checkout to GDS, then one whole sign-off run of each and the project's checks.
+# Both levels rebuilt from a clean checkout to GDS, then one whole sign-off run of each and the project's checks,
+# the routed clock check among them.
 # A release run passes SIGNOFF_ARGS=--record, which writes runs/signoff.csv for later runs to be compared with.
 SIGNOFF_ARGS ?=
 signoff:
@@ -104,6 +105,7 @@ signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
 	$(MAKE) ci-checks
+	$(call own_check,clocks_routed,scripts/checks.mk,-j2 check-clocks-routed)
 
 signoff-lane:
 	$(SIGNOFF) run signoff/tpf_lane.toml $(SIGNOFF_ARGS)
