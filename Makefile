@@ -111,3 +111,17 @@ pictures: routed-image-lane routed-image-top image-top
 	convert $(call level_work,tpf_lane)/routed.png -resize 700x -colors 64 runs/lane_routed.png
 	convert $(call level_work,tpf_top)/routed.png -resize 1600x -colors 64 runs/top_routed.png
 	convert $(call level_work,tpf_top)/placed.png -resize 1600x -colors 64 runs/top_placed.png
+
+# Placed levels with their spare cell groups marked, drawn from the DEFs by scripts/spare_picture.py
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+SPARE_PICTURE_LEFS := $(addprefix $(KIT_LEF)/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef)
+.PHONY: spare-pictures
+spare-pictures:
+	python3 scripts/spare_picture.py $(LANE_RESULTS)/placed.def $(call level_work,tpf_lane)/spares.svg 700 \
+		$(SPARE_PICTURE_LEFS) $(addprefix $(KIT_LEF)/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_128x64.lef)
+	python3 scripts/spare_picture.py $(TOP_RESULTS)/placed.def $(call level_work,tpf_top)/spares.svg 1600 \
+		$(SPARE_PICTURE_LEFS) $(addprefix $(KIT_LEF)/,fakeram7_256x256.lef fakeram_256x128.lef) \
+		$(call level_work,tpf_top)/lane/tpf_lane.lef
+	convert $(call level_work,tpf_lane)/spares.svg -colors 64 runs/lane_spares.png
+	convert $(call level_work,tpf_top)/spares.svg -colors 64 runs/top_spares.png
