@@ -84,6 +84,8 @@ ci-checks:
 	$(call own_check,scan_top,scripts/checks.mk,check-scan-top)
 	$(call own_check,slvt_lane,scripts/checks.mk,check-slvt-lane)
 	$(call own_check,slvt_top,scripts/checks.mk,check-slvt-top)
+	$(call own_check,spares_lane,scripts/checks.mk,check-spares-lane)
+	$(call own_check,spares_top,scripts/checks.mk,check-spares-top)
 	$(call own_check,scan_shift,scripts/scan_shift.mk,scan-shift-lane scan-shift-top)
 	$(call own_check,flat_timing,scripts/flat_timing.mk,flat-timing)
 	$(MAKE) -f scripts/checks.mk check-bad-inputs

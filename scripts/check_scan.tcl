@@ -205,11 +205,16 @@ proc run_scan_check {} {
     set ::roots {}
     set chains [expr {$level eq "lane" ? $targets::lane_chains : $targets::top_chains}]
 
+    # Spare flops have their clock and scan input tied and their output free, so they stand outside every chain.
+    # They are left out by name.
     set scan_flops {}
     set plain_flops {}
     set async_flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {[master_matches $inst $targets::scan_flop_masters]} {
+        if {[string match spare_g*_dff_* [plain_name [$inst getName]]]} {
+            incr spare_flops
+        } elseif {[master_matches $inst $targets::scan_flop_masters]} {
             dict set scan_flops $inst 0
         } elseif {[master_matches $inst $targets::async_flop_masters]} {
             incr async_flops
@@ -317,6 +322,8 @@ proc run_scan_check {} {
     table_row "scan flops on no chain" $off 0 [expr {$off ? "FAIL" : "ok"}]
     if {$off} { check_fail "$off scan flops on no chain (such as $example)" }
     table_row "flops with asynchronous pins" $async_flops "" "not scanned"
+    table_row "spare flops (spare_g*_dff_*)" $spare_flops "" "left out"
+    if {$spare_flops} { puts "  spare flops are unclocked, with their scan input tied, and on no chain" }
     table_row "plain flops" [llength $plain_flops] 0 [expr {[llength $plain_flops] ? "FAIL" : "ok"}]
     if {[llength $plain_flops]} { check_fail "[llength $plain_flops] plain flops (such as [lindex $plain_flops 0])" }
     if {[dict size $scan_flops] == 0} { check_fail "the layout holds no scan flops" }

@@ -3,6 +3,9 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 CHECK_OPENROAD ?= openroad
+# Layout tool that reads the final databases, which OpenROAD cannot; set in tools/checks.mk
+-include tools/checks.mk
+CHECK_LAYOUT ?=
 CHECK_TIMER ?= sta
 CHECK_WORK ?= build/checks
 LANE_WORK ?= build/tpf_lane
@@ -17,6 +20,8 @@ TOP_ROUTED_DEF ?= $(TOP_RESULTS)/6_final.def
 LANE_CTS_DEF ?= $(LANE_RESULTS)/4_cts.def
 TOP_CTS_DEF ?= $(TOP_RESULTS)/4_1_cts.def
 TOP_DEF ?= $(TOP_RESULTS)/placed.def
+LANE_FINAL_DB ?= $(LANE_RESULTS)/6_final.odb
+TOP_FINAL_DB ?= $(TOP_RESULTS)/6_final.odb
 LANE_LEF ?= build/tpf_lane/views/tpf_lane.lef
 LANE_FLOW_CONFIG ?= flow/tpf_lane/config.mk
 TOP_FLOW_CONFIG ?= flow/tpf_top/config.mk
@@ -37,15 +42,17 @@ LANE_SPEF ?=
 TOP_SPEF ?=
 
 run_openroad = $(CHECK_OPENROAD) -no_init -no_splash -exit
+run_layout = $(CHECK_LAYOUT) -no_init -no_splash -threads 1 -exit
 check_log = $(CHECK_WORK)/logs
 
 .PHONY: checks-lane checks-top
-checks-lane: check-floorplan-lane check-routing-lane check-scan-lane check-slvt-lane check-flow-end-lane
-checks-top: check-floorplan-top check-routing-top check-scan-top check-slvt-top check-flow-end-top
+checks-lane: check-floorplan-lane check-routing-lane check-scan-lane check-slvt-lane check-spares-lane \
+	check-flow-end-lane
+checks-top: check-floorplan-top check-routing-top check-scan-top check-slvt-top check-spares-top check-flow-end-top
 
 .PHONY: check-floorplan-lane check-floorplan-top check-routing-lane check-routing-top check-scan-lane check-scan-top \
-	check-slvt-lane check-slvt-top check-flow-end-lane check-flow-end-top check-clocks check-clocks-ss check-clocks-ff \
-	check-bad-inputs
+	check-slvt-lane check-slvt-top check-spares-lane check-spares-top check-flow-end-lane check-flow-end-top \
+	check-clocks check-clocks-ss check-clocks-ff check-bad-inputs check-bad-spares
 
 # Each check keeps its whole log, and shows its tables and verdict without the tools' own messages.
 define run_check
@@ -87,6 +94,28 @@ check-slvt-lane:
 check-slvt-top:
 	$(call run_check,slvt_top,CHECK_LEVEL=top SLVT_DESIGN=$(TOP_SLVT_DESIGN) LANE_LEF=$(LANE_LEF) \
 		$(run_openroad) scripts/check_slvt.tcl)
+
+# Spare groups of each routed level, and the greatest distance in um from a logic cell to its nearest group, as
+# the specification gives them (Spare cells)
+SPARE_GROUPS_LANE ?= 34
+SPARE_GROUPS_TOP ?= 33
+SPARE_DISTANCE_LANE ?= 30
+SPARE_DISTANCE_TOP ?= 240
+
+# The layout tool lists the spares' dont_touch flags from the final database first, then the check reads that
+# list beside the DEF. $(1) is the level, $(2) the DEF, $(3) the database and $(4) the suffix of the level's limits.
+spare_list = $(CHECK_WORK)/spares_$(1)/dont_touch
+spare_check = rm -f $(spare_list).txt; mkdir -p $(CHECK_WORK)/spares_$(1); \
+	CHECK_LEVEL=$(1) SPARE_DB=$(3) SPARE_FLAGS_OUT=$(spare_list).txt \
+	$(run_layout) scripts/check_spares.tcl > $(spare_list).log 2>&1; \
+	CHECK_LEVEL=$(1) SPARE_DEF=$(2) SPARE_DB=$(3) SPARE_FLAGS=$(spare_list).txt SPARE_GROUPS=$(SPARE_GROUPS_$(4)) \
+	SPARE_DISTANCE=$(SPARE_DISTANCE_$(4)) LANE_LEF=$(LANE_LEF) $(run_openroad) scripts/check_spares.tcl
+
+check-spares-lane:
+	$(call run_check,spares_lane,$(call spare_check,lane,$(LANE_ROUTED_DEF),$(LANE_FINAL_DB),LANE))
+
+check-spares-top:
+	$(call run_check,spares_top,$(call spare_check,top,$(TOP_ROUTED_DEF),$(TOP_FINAL_DB),TOP))
 
 # Router DRC and final slack of a level, against the list of open items
 PENDING ?= signoff/pending
@@ -148,11 +177,46 @@ check-clocks-routed:
 		TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef
 
 # Every check must fail on its own bad input, for the reason that the input was made to show
-check-bad-inputs: $(LANE_DEF) $(LANE_ROUTED_DEF) $(LANE_CTS_DEF) $(LANE_LEF) $(TOP_DEF) $(TOP_CTS_DEF)
+check-bad-inputs: $(LANE_DEF) $(LANE_ROUTED_DEF) $(LANE_CTS_DEF) $(LANE_LEF) $(TOP_DEF) $(TOP_CTS_DEF) $(LANE_FINAL_DB)
 	LANE_DEF=$(LANE_DEF) LANE_ROUTED_DEF=$(LANE_ROUTED_DEF) LANE_CTS_DEF=$(LANE_CTS_DEF) LANE_LEF=$(LANE_LEF) \
-		TOP_DEF=$(TOP_DEF) TOP_CTS_DEF=$(TOP_CTS_DEF) CASES_WORK=$(CHECK_WORK)/cases bash tests/cases/run_cases.sh
+		TOP_DEF=$(TOP_DEF) TOP_CTS_DEF=$(TOP_CTS_DEF) CASES_WORK=$(CHECK_WORK)/cases bash tests/cases/run_cases.sh; \
+		status=$$?; $(MAKE) --no-print-directory -f scripts/checks.mk check-bad-spares || status=1; exit $$status
+
+# Bad inputs of the spare check, made from the lane's final DEF and database: a spare input moved to a functional
+# net, a group without its xor2_s, and a database with the dont_touch flags of a gate and a flop swapped
+spare_cases = $(CHECK_WORK)/spare_cases
+
+# $(1) is the case, $(2) what its verdict must say and $(3) its inputs
+define spare_case
+	@if $(MAKE) --no-print-directory -f scripts/checks.mk check-spares-lane CHECK_WORK=$(spare_cases)/$(1) $(3) \
+		> $(spare_cases)/$(1).out 2>&1; then echo "case $(1): the check passed, it must fail"; exit 1; fi; \
+	if grep -Eq '^CHECK spares_lane FAIL:.*$(2)' $(spare_cases)/$(1).out; then \
+		echo "case $(1): $$(grep -m1 '^CHECK spares_lane FAIL' $(spare_cases)/$(1).out | cut -c1-200)"; \
+	else echo "case $(1): failed without '$(2)'"; grep '^CHECK' $(spare_cases)/$(1).out | head -3; exit 1; fi
+endef
+
+check-bad-spares: $(LANE_ROUTED_DEF) $(LANE_FINAL_DB)
+	@rm -rf $(spare_cases) && mkdir -p $(spare_cases)
+	@awk '/^NETS / { nets = 1 } { moved += gsub(/ \( spare_g03_nand2_l A \)/, "") } \
+		nets && net == "" && /^    - / && $$2 !~ /^spare_/ { sub(/^    - [^ ]+/, "& ( spare_g03_nand2_l A )"); net = $$2 } \
+		{ print } END { exit !(moved == 1 && net != "") }' $(LANE_ROUTED_DEF) \
+		> $(spare_cases)/spare_input_on_functional_net.def
+	@awk '/^    - spare_g07_xor2_s / { removed++; next } /^COMPONENTS [0-9]+ ;/ { $$2 = $$2 - 1 } \
+		{ gsub(/ \( spare_g07_xor2_s [AB] \)/, ""); print } END { exit removed != 1 }' $(LANE_ROUTED_DEF) \
+		> $(spare_cases)/spare_group_without_xor2_s.def
+	@printf '%s\n' 'read_db $(LANE_FINAL_DB)' 'set block [ord::get_db_block]' \
+		'[$$block findInst spare_g05_nand2_s] setDoNotTouch 0' '[$$block findInst spare_g05_dff_1] setDoNotTouch 1' \
+		'write_db $(spare_cases)/spare_dont_touch_swapped.odb' > $(spare_cases)/spare_dont_touch_swapped.tcl
+	@$(run_layout) $(spare_cases)/spare_dont_touch_swapped.tcl > $(spare_cases)/spare_dont_touch_swapped.log 2>&1 || \
+		{ echo "case spare_dont_touch_swapped: not made, see $(spare_cases)/spare_dont_touch_swapped.log"; exit 1; }
+	$(call spare_case,spare_input_on_functional_net,spare inputs off their tie net: spare_g03_nand2_l/A on ,\
+		LANE_ROUTED_DEF=$(spare_cases)/spare_input_on_functional_net.def)
+	$(call spare_case,spare_group_without_xor2_s,incomplete groups: spare_g07 lacks xor2_s,\
+		LANE_ROUTED_DEF=$(spare_cases)/spare_group_without_xor2_s.def)
+	$(call spare_case,spare_dont_touch_swapped,dont_touch wrong on spare_g05_dff_1 set. spare_g05_nand2_s clear,\
+		LANE_FINAL_DB=$(spare_cases)/spare_dont_touch_swapped.odb)
 
 # Layouts, netlists and parasitics are made by the flows, never here: a missing one stops the check that needs it
 $(sort $(LANE_DEF) $(LANE_ROUTED_DEF) $(LANE_CTS_DEF) $(LANE_LEF) $(TOP_DEF) $(TOP_CTS_DEF) $(CLOCK_LANE_DEF) \
-	$(CLOCK_TOP_DEF) $(given_inputs)):
+	$(CLOCK_TOP_DEF) $(LANE_FINAL_DB) $(given_inputs)):
 	@echo "CHECK inputs FAIL: no file $@, which the flow builds"; exit 1
