@@ -73,6 +73,10 @@ export DIE_AREA := $(shell echo $(LANE_SIZE) | awk -v c=$(TPF_CHANNEL) -v e=$(TP
 export CORE_AREA := $(shell echo $(DIE_AREA) | awk -v m=$(TPF_MARGIN) '{ printf "%.3f %.3f %.3f %.3f", m, m, $$3 - m, $$4 - m }')
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/post_floorplan.tcl
+# No logic within this many um of the H-tree's row, so that the signal wires between cells there keep off the
+# M6 tracks beside the tree (post_floorplan.tcl). At 1.2 um wires still ran on M6 within 0.5 um of it, beside
+# the pins of cells just outside.
+export TPF_TREE_CLEARANCE = 2.0
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1.08
