@@ -262,9 +262,9 @@ its lane and its pixel. A pipelined multiplier then computes the range as the pe
 less the offset, clamped at zero, times the scale factor ``SCALE``, rounded to the
 nearest unit with halves up. The rounding adds bit 7 of the product into the sum
 of the partial products as a carry, so it keeps the multiplier's two stages and
-adds one register. Release 1.2's layout truncates the product instead, and so
-reads half a unit low on average. Release 1.3 makes the change as an ECO on that
-layout, recorded with the runs. A calibration
+adds one register (``low_low[7]``). Release 1.2 truncated the product, and so
+read half a unit low on average. Release 1.3 made the rounding as an ECO on
+release 1.2's layout, and from release 1.4 the RTL carries it. A calibration
 write from the ring may arrive at any time. It takes the SRAM port for one cycle,
 and the result pipeline stalls for that cycle.
 
@@ -547,6 +547,14 @@ double-width, double-spacing rule on M6 and M7. Clock gates are ``ICGx2`` or lar
 or are followed by a buffer. The estimate behind the 420 ps is given in `Sizes and
 margins`_.
 
+The wires of the H-tree are slow enough that their neighbours count. Signal wires
+on M6 two or three tracks beside the tree add 3 to 7 fF to each of its nets, about
+a fifth of their load, and put the lane pins 15 to 20 ps later. So the top keeps
+its logic at least 2 um from the H-tree's row (a soft placement blockage the
+length of the core), and the wires between cells on either side then run away from
+the tree as well. Spare cells keep 2 um from the rows of the tree, its taps and
+the trunk (see `Spare cells`_).
+
 A trial trunk and H-tree on the top's first placement reached the eight lane pins
 in 436 to 440 ps at SS, 16 to 20 ps over the 420 ps budget, with 4.5 ps of spread
 between the pins. With lane trees of 200 ps that leaves 10 ps of the 650 ps limit
@@ -611,6 +619,85 @@ gate each engine's list register, each pixel's staging word and the top's wide r
 registers. The staging file holds about half of a lane's flops, and its gates
 limit its clock power to the words being written.
 
+
+Spare cells
+===========
+
+Both levels carry groups of spare cells, so that a later fix can be made in the
+metal layers alone, without new base-layer masks. A group holds what a small fix
+usually needs, in the design's main flavour (LVT) and again in SLVT for a fix on a
+critical path, with its own tie cells:
+
+.. csv-table::
+   :header: "Kind", "LVT cell", "SLVT cell", "In the lane's and top's own logic (LVT and SLVT)"
+
+   "inverter", "``INVx1``", "``INVx1``", "9,149 and 857, 2,410 and 267"
+   "buffer", "``BUFx2``", "``BUFx2``", "4,249 and 67, 9,206 and 528"
+   "NAND2", "``NAND2x1``", "``NAND2x1``", "378 and 125, 87 and 9"
+   "NOR2", "``NOR2x1``", "``NOR2x1``", "429 and 90, 459 and 21"
+   "AND-OR", "``AO21x1``", "``AO21x1``", "411 and 124, 94 and 45"
+   "OR-AND", "``OA21x2``", "``OA21x2``", "196 and 92, 55 and 21"
+   "XOR", "``XOR2x1``", "``XOR2x1``", "141 and 21, 93 and 42"
+   "XNOR", "``XNOR2x1``", "``XNOR2x1``", "47 and 20, 35 and 15"
+   "scan flop (two)", "``SDFHx1``", "", "10,415 and 244, 4,250 and 9"
+   "tie-low, tie-high", "``TIELOx1``, ``TIEHIx1``", "", "23 and 8, 13 and 16"
+
+That is 20 cells a group. Each kind is a cell that the synthesized and repaired
+logic of both levels already uses (counts from the final netlists of lane-r11 and
+top-r45), so a fix built from spares times and routes like the logic around it.
+The kit's smaller ``xp`` cells are barred in the flow and are left out here too.
+
+Every input is tied, those of the LVT gates and of both flops to the group's
+tie-low cell and those of the SLVT gates to its tie-high cell, and every output is
+left open. The gates and tie cells are dont_touch. The flops are not, because the
+tree builder stops on a dont_touch register. Their clock, data, scan enable and
+scan input are tied low, so they are on no clock net and in no scan chain, and the
+scan check and the scan shift simulation leave them out by name. A cell is named
+``spare_gNN_KIND`` (for example ``spare_g07_nand2_s`` or ``spare_g07_dff_1``) and
+the tie nets ``spare_gNN_tie_lo`` and ``spare_gNN_tie_hi``, so that a query by
+name finds a group and its members. Integration must keep them (see the
+integration notes).
+
+The groups are created by a step of the flow after global placement, before
+detailed placement and the clock tree. The step cuts the core into whole tiles
+close to a set pitch, counts the placed logic in each tile, and gives a group to
+every tile with enough logic, at the logic cell nearest the tile's centre, outside
+macros (with a 2 um halo) and fences. The group's cells stand on two rows there,
+and detailed placement legalizes them with the rest. Nothing of the floorplan is
+typed in: core, rows, macros and logic are found by query. In the top the groups
+also keep 2 um from the rows of the ``core_clk`` H-tree, its taps and its trunk,
+and clear of the trunk's two columns, because the lane pins keep only a few
+picoseconds of their 420 ps budget.
+
+.. csv-table::
+   :header: "Figure", "Lane", "Top"
+
+   "core", "140.13 x 135 um", "1,226.2 x 248.4 um"
+   "pitch set", "23.4 x 22.5 um", "40 x 36 um"
+   "tiles", "6 x 6 of 23.36 x 22.50 um", "31 x 7 of 39.55 x 35.49 um"
+   "logic cells a tile needs", "50", "60"
+   "groups", "34", "32"
+   "spare cells", "680", "640"
+   "share of the level's cells", "1.4%", "2.1%"
+   "greatest distance to a complete group", "30 um", "240 um"
+
+In the lane every tile holds logic except two that the SRAMs fill (queue SRAM 2's
+and the south-east corner's), so 34 groups stand on an even grid. A logic cell in
+a tile with a group lies within half a tile of the tile's centre in each
+direction, 11.7 + 11.25 = 23 um, and a group spans up to about 6.5 x 1.4 um, so
+every cell of the group lies within about 30 um of Manhattan distance. The final
+layout of lane-r11 gives 26.0 um, at a cell on the east edge beside list SRAM 1.
+
+In the top the groups stand along the lanes' south edges, round the SRAMs and in
+the result logic, where 32 tiles hold 60 cells or more. Within such a tile the
+same reasoning gives 19.8 + 17.7 + 8 = about 45 um. The top's other logic is sparse
+(the relay ends, the channels and the link buffers in the rows above the lanes),
+and its tiles get no group. The farthest cells are the link buffers at the north
+east corner of the core, about 100 um east and 140 um north of the last group, so
+the greatest distance is set at 240 um. The final layout of top-r45 gives 233.1 um.
+The project's spare check verifies the count by kind and level, the ties, the open
+outputs, the flops' pins, dont_touch and the greatest distance on both final
+layouts.
 
 Engine throughput
 =================
