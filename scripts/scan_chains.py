@@ -521,6 +521,15 @@ def main():
         print("SCAN CHAINS FAIL: no chains in %s" % arguments.netlist)
         sys.exit(1)
 
+    # Spare flops have their clock and scan input tied and their output open, so no chain reaches them; they are
+    # counted by name for the report, and the spare check verifies their pins
+    spare = re.compile(r"spare_g\d+_dff_\d+$")
+    spares = {arguments.top: sorted(name for name in top.instances if spare.match(name))}
+    for name, module in block_modules.items():
+        spares[name] = sorted(instance for instance in module.instances if spare.match(instance))
+    for level, names in spares.items():
+        report.append("%s: %d spare flops (spare_g*_dff_*) left out, unclocked and on no chain" % (level, len(names)))
+
     unknown = sorted(master for master in masters
                      if master not in block_modules and rvt_twin(master) not in directions
                      and not master.startswith("fakeram"))
