@@ -277,11 +277,34 @@ The block has 36 scan chains, four per lane and four in the top, on
 runs at up to 100 MHz. For capture, ``scan_en`` is 0 with ``scan_mode`` still 1.
 ``scan_en`` is also the test enable of every clock gate. The tester holds every
 reset inactive (high) during scan. Each lane's four chains hold 2,668 flops each
-(10,672 in all), the top's chains 32 and 34 hold 1,065 flops, chain 33 holds 1,066
-and chain 35 holds 1,063, with lockup latches where a chain changes clock (runs
-lane-r10 and top-e1,
+(10,672 in all), the top's chains 32 to 34 hold 1,065 flops each and chain 35 holds
+1,064, with lockup latches where a chain changes clock (runs lane-r11 and top-r45,
 ``make -f scripts/checks.mk check-scan-lane check-scan-top``). The exact order comes
-with the netlist.
+with the netlist. The spare flops described below are in no chain.
+
+
+Spare cells
+===========
+
+From release 1.4 both levels carry groups of spare cells for fixes in the metal
+layers alone: 34 groups in each lane and 32 in the top, 20 cells a group (an
+inverter, a buffer, NAND2, NOR2, AO21, OA21, XOR2 and XNOR2 in LVT and again in
+SLVT, two ``SDFHx1`` scan flops, and a tie-low and a tie-high cell of the group's
+own). Every input is tied to the group's tie cells and every output is open. In a
+lane the groups stand on an even grid over the logic, so every logic cell has a
+complete group within 30 um. In the top they stand along the lanes' south edges,
+round the SRAMs and in the result logic, and the farthest logic, in the link rows
+above the lanes, is up to 240 um from a group. The specification (Spare cells)
+gives the list and the grid.
+
+The cells are named ``spare_gNN_KIND`` and their tie nets ``spare_gNN_tie_lo`` and
+``spare_gNN_tie_hi``. The gates and tie cells are dont_touch in the databases, and
+integration must keep them so: no flow may remove, resize or buffer them, or treat
+their open outputs and tied inputs as dead logic to be swept. The spare flops are
+not dont_touch, because the tree builder stops on such a register, but their clock,
+data, scan enable and scan input are tied low, and they must stay out of every clock
+tree and scan chain. An equivalence check that compares the hand-off netlist with
+the RTL must allow registers that nothing reads.
 
 
 Status

@@ -70,6 +70,14 @@ top-r39     tpf_top   ECO          (working)   +5.3          0        +6.5     1
 top-r40     tpf_top   ECO          (working)   +3.3          0        +6.5     17 edges 0         n/r
 top-r41     tpf_top   ECO          22f4440     +7.3          0        +6.5     17 edges 0         175,478 (58%)
 top-e1      tpf_top   range ECO    fc7f9ff     +7.2          0        +6.3     none     0         175,487 (58%)
+lane-r11    tpf_lane  ECO          6ea5961     0.0 [+13.9]   0        +9.5     55 edges 0         13,081 (69%)
+top-r42     tpf_top   ECO          6ea5961     +6.5          0        +6.1     n/r      0         n/r
+top-r43     tpf_top   ECO          (working)   +4.2          0        +1.6     n/r      0         n/r
+top-s7      tpf_top   ECO          (working)   -5.0          n/r      +4.8     n/r      n/r       n/r
+top-s8      tpf_top   ECO          (working)   +5.2          n/r      +2.6     n/r      n/r       n/r
+top-s9      tpf_top   ECO          (working)   +5.8          n/r      +5.2     n/r      0         n/r
+top-r44     tpf_top   ECO          (working)   +2.9          0        +6.0     n/r      0         n/r
+top-r45     tpf_top   ECO          44faf0c     +6.3          0        +6.3     1 edge   0         175,511 (58%)
 =========== ========= ============ =========== ============= ======== ======== ======== ========= ==================
 
 Routed rows come from the flow's final report at SS (setup) and FF (hold), with the extracted parasitics of the
@@ -82,9 +90,15 @@ DRC is the router's violation count after detailed routing. Area is standard cel
 stage. The sign-off command's figures for these runs are in the records. Row top-e1 is the range rounding ECO on
 top-r41's final database (``eco_range_rounding.rst``), whose incremental global route left no overflow.
 
-``signoff.csv`` is written by ``signoff run --record``, last by the release run of release 1.2, for tpf_lane from
-run lane-r10 and for tpf_top from run top-r41, and holds the figures that later runs are compared with.
+Rows lane-r11 to top-r45 are release 1.4's: the lane with its spare groups, and the top with the rounding in its
+RTL, its spare groups and, from top-r44, the clearance beside the H-tree (``spare_cells.rst``,
+``top_tree_clearance.rst``). top-s7 to top-s9 were scratch runs of the top from top-r42's placement, and top-r43
+and top-s9 were not given the routed clock check.
+
+``signoff.csv`` is written by ``signoff run --record``, last by the release run of release 1.4, for tpf_lane from
+run lane-r11 and for tpf_top from run top-r45, and holds the figures that later runs are compared with.
 
 Records: ``lane_place.rst``, ``first_full_pass.rst``, ``lane_boundary_fence.rst``, ``top_floorplan.rst``,
 ``top_output_queue.rst``, ``top_clock_rule.rst``, ``top_clock_spacing.rst``, ``top_port_timing.rst``,
-``capture_and_insertion.rst``, ``top_lane_pins.rst``, ``eco_range_rounding.rst``.
+``capture_and_insertion.rst``, ``top_lane_pins.rst``, ``eco_range_rounding.rst``, ``spare_cells.rst``,
+``top_tree_clearance.rst``.
