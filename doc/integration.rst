@@ -110,30 +110,32 @@ sensor sequencer is:
 
 The range below is that of every register of the top's own logic, which holds the
 port registers, measured without derates by the flat timing of the routed top with
-its lanes (runs top-e1 and lane-r10, ``make -f scripts/flat_timing.mk flat-timing``).
+its lanes (runs top-r45 and lane-r11, ``make -f scripts/flat_timing.mk flat-timing``).
 The port registers themselves sit in a fence at the south edge and lie inside it.
 
 .. csv-table::
    :header: "Corner", "Minimum (ps)", "Maximum (ps)", "Mean, port budgets (ps)"
 
-   "SS, 0.63 V, 100 C", "564.6", "590.2", "575.4"
-   "FF, 0.77 V", "385.7", "422.6", "413.1"
+   "SS, 0.63 V, 100 C", "581.3", "616.3", "601.0"
+   "FF, 0.77 V", "418.2", "439.0", "429.2"
 
 The mean is that of the top's 3,912 registers on ``core_clk`` (its nine SRAMs among
 them), the set from which the block's own sign-off picks its port reference one corner
 at a time. It was read without derates on the same layout, flat, by
-``scripts/htree_arrivals.tcl``. In the block's sign-off of top-e1 the input port
-paths keep at least 6.9 ps of hold at FF (``res_ready``), 13.2 ps of hold in shift
-and 6.7 ps of setup at SS (``band_index[2]``), and the output paths at least 119.6 ps
-of setup at SS and 62.4 ps of hold at FF. A chip clock that arrives off the mean is
+``scripts/htree_arrivals.tcl``. In the block's sign-off of top-r45 the input port
+paths keep at least 6.7 ps of hold at FF (``res_ready``), 13.3 ps of hold in shift
+and 9.0 ps of setup at SS (``band_start``), and the output paths at least 133.5 ps
+of setup at SS and 66.4 ps of hold at FF. The mean is 25.6 ps later at SS and 16.1 ps
+later at FF than in release 1.3 (575.4 and 413.1 ps), and the chip's clock to these
+paths must move with it. A chip clock that arrives off the mean is
 taken from the chip's own share.
 
-``core_clk`` reaches every flop of the block between 564.6 and 603.6 ps after the pin
-at SS and between 385.7 and 444.8 ps at FF, with 39.0 and 59.1 ps of skew, within the
+``core_clk`` reaches every flop of the block between 581.1 and 616.3 ps after the pin
+at SS and between 418.2 and 442.9 ps at FF, with 35.3 and 24.7 ps of skew, within the
 specification's cap of 650 ps and skew of 120 ps. With the SRAM clock pins, whose
-models are estimates, the latest sink is at 613.0 ps at SS and the skew is 109.7 ps.
-The lanes' ``core_clk`` pins see the clock 406.7 to 414.8 ps after the block's pin at
-SS and 309.4 to 317.2 ps at FF, within the budget of 420 ps at SS for the top's part
+models are estimates, the latest sink is at 617.3 ps at SS and the skew is 94.8 ps.
+The lanes' ``core_clk`` pins see the clock 410.7 to 414.9 ps after the block's pin at
+SS and 312.5 to 316.6 ps at FF, within the budget of 420 ps at SS for the top's part
 of the tree.
 
 Link capture
@@ -141,25 +143,25 @@ Link capture
 
 Each lane captures its link in 26 flops at the ``rx_`` pins. The table gives, for
 every lane, the latest ``rx_clk`` arrival at those flops, the worst capture setup and
-hold slack, and the data-to-clock skew, from the same flat timing run (top-e1 with
-lane-r10). The limits are 380 ps of insertion and 40 ps of skew. The skew here is
+hold slack, and the data-to-clock skew, from the same flat timing run (top-r45 with
+lane-r11). The limits are 380 ps of insertion and 40 ps of skew. The skew here is
 the larger of the spreads of the late and of the early data-to-clock offsets. The
 project's routed clock check takes the latest late offset less the earliest early
-one, which also counts the data path's rise and fall difference, and reads 29.7 to
-31.9 ps at SS and 10.7 to 11.4 ps at FF (top-e1 with lane-r10).
+one, which also counts the data path's rise and fall difference, and reads 29.4 to
+30.5 ps at SS and 10.7 to 11.2 ps at FF (top-r45 with lane-r11).
 
 .. csv-table::
    :header: "Lane", "Insertion SS", "Insertion FF", "Setup SS", "Setup FF", "Hold SS", "Hold FF", "Skew SS", "Skew FF"
    :widths: 10, 10, 10, 10, 10, 10, 10, 10, 10
 
-   "0", "182.6", "114.5", "189.9", "210.6", "119.7", "148.3", "16.5", "5.4"
-   "1", "182.7", "114.6", "189.9", "210.7", "119.1", "148.1", "16.1", "5.1"
-   "2", "182.5", "114.5", "189.8", "210.6", "119.3", "148.2", "16.1", "5.1"
-   "3", "191.2", "118.0", "191.8", "211.8", "114.5", "145.9", "16.7", "5.0"
-   "4", "191.2", "117.9", "191.8", "211.8", "114.6", "145.9", "16.7", "5.0"
-   "5", "191.2", "118.0", "191.7", "211.8", "114.6", "145.8", "16.7", "5.0"
-   "6", "191.3", "118.1", "191.9", "211.9", "114.5", "145.8", "16.7", "5.0"
-   "7", "191.5", "118.1", "192.0", "212.0", "114.3", "145.7", "16.7", "5.0"
+   "0", "179.9", "113.2", "187.7", "209.1", "122.0", "149.8", "15.6", "5.0"
+   "1", "180.0", "113.3", "187.8", "209.2", "122.0", "149.7", "16.1", "5.4"
+   "2", "179.8", "113.2", "187.7", "209.1", "121.8", "149.7", "15.8", "5.1"
+   "3", "183.6", "115.0", "188.9", "209.9", "119.5", "148.3", "15.4", "5.1"
+   "4", "183.5", "114.9", "188.9", "209.9", "119.5", "148.3", "15.4", "5.1"
+   "5", "183.6", "115.0", "188.9", "209.9", "119.5", "148.3", "15.4", "5.1"
+   "6", "183.6", "115.0", "189.0", "209.9", "119.5", "148.3", "15.4", "5.1"
+   "7", "183.7", "115.1", "189.0", "210.0", "119.4", "148.2", "15.4", "5.1"
 
 All figures are in ps. The timing views of the block rest on the abstract SRAM
 models, so every timing figure that passes through an SRAM is an estimate.
@@ -179,10 +181,10 @@ supply pins, with every lane's own sign-off power drawn at those pins. The drop 
 the package and bumps is the chip's.
 
 The supply pins are ``VDD`` and ``VSS`` on M9 at the top (49 straps each in the
-LEF) and on M6 at each lane. Power at TT on the sustained workload is 52.20 mW a lane
-(lane-r10) and 494.6 mW for the block (top-e1), in the block's own sign-off runs,
+LEF) and on M6 at each lane. Power at TT on the sustained workload is 52.23 mW a lane
+(lane-r11) and 494.8 mW for the block (top-r45), in the block's own sign-off runs,
 with the 57 SRAMs counted at what their Liberty states, so both are estimates. Of
-the 3% of static drop, each lane uses 0.34% on ``VDD`` and 0.51% on ``VSS`` of its
+the 3% of static drop, each lane uses 0.45% on ``VDD`` and 0.67% on ``VSS`` of its
 1.0%, and the top 1.23% on ``VDD`` and 1.26% on ``VSS`` of its 2.0%, which leaves the chip's package and bumps
 the rest.
 
@@ -310,21 +312,22 @@ the RTL must allow registers that nothing reads.
 Status
 ======
 
-Release 1.3 is commit 72bbd99. One ``make signoff`` of a clean checkout of it, with
-the locked limits beside it, gives SIGNOFF PASS at the lane (lane-r10) and for the
-range rounding ECO's top (top-e1), ``lock`` and ``frozen`` included, and every one of
-the project's own checks passes on both tops, the routed clock check included. The
-block is signed off as a whole. ``core_clk`` reaches the latest flop 603.6 ps after
-the pin at SS against a cap of 650 ps, the lanes' pins 406.7 to 414.8 ps after it
-against the top's budget of 420 ps, and every port path keeps 5 ps or more in the
-block's sign-off. The chip's clock to the formatter and sequencer must come within
-the port registers' range above. Every timing figure through an SRAM, and the power,
-rests on the kit's abstract SRAM models and is an estimate.
+Release 1.4 is commit 1ede44c. One ``make signoff`` of a clean checkout of it, with
+the locked limits beside it, gives SIGNOFF PASS at the lane (lane-r11) and at the
+top (top-r45), and every one of the project's own checks passes, the spare check
+and the routed clock check included. The block is signed off as a whole. ``core_clk``
+reaches the latest flop 616.3 ps after the pin at SS against a cap of 650 ps, the
+lanes' pins 410.7 to 414.9 ps after it against the top's budget of 420 ps, and every
+port path keeps 5 ps or more in the block's sign-off. The chip's clock to the
+formatter and sequencer must come within the port registers' range above. Every
+timing figure through an SRAM, and the power, rests on the kit's abstract SRAM
+models and is an estimate.
 
-From release 1.3 the range on ``res_data`` is rounded to nearest with halves up,
-where release 1.2 truncated it, so a host that added half a unit to make up for the
-truncation must stop doing so. Everything else at the ports is as in release 1.2,
-and the hand-off views of the top are written from the ECO's layout.
+Release 1.4 is a new base-layer revision of release 1.3. The ports, registers and
+formats are those of release 1.3, with the range on ``res_data`` rounded to nearest
+with halves up, now from the RTL. The block carries spare cells (see above), and the
+port registers' mean ``core_clk`` insertion has moved (see Port budgets). The hand-off
+views are written from the base layouts of both levels.
 
 
 Hand-off views

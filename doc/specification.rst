@@ -690,7 +690,8 @@ layout of lane-r11 gives 26.0 um, at a cell on the east edge beside list SRAM 1.
 
 In the top the groups stand along the lanes' south edges, round the SRAMs and in
 the result logic, where 32 tiles hold 60 cells or more. Within such a tile the
-same reasoning gives 19.8 + 17.7 + 8 = about 45 um. The top's other logic is sparse
+same reasoning gives 19.8 + 17.7 = 37.5 um, and with a group spread by
+legalization over up to 10 x 3.5 um, about 51 um. The top's other logic is sparse
 (the relay ends, the channels and the link buffers in the rows above the lanes),
 and its tiles get no group. The farthest cells are the link buffers at the north
 east corner of the core, about 100 um east and 140 um north of the last group, so

@@ -31,7 +31,8 @@ From the spare check on the final layouts (``make -f scripts/checks.mk check-spa
    "gates and ties dont_touch, flops not", "612 and 68", "576 and 64"
    "greatest distance to a complete group", "25.97 um (limit 30)", "233.06 um (limit 240)"
 
-Every group reached the final database within 6.5 x 1.4 um. The lane's farthest cell stands on the east edge
+Every group reached the final database whole, the lane's each within 6.5 x 1.4 um and the top's within
+10.0 x 3.5 um (``spare_g03``, which legalization spread the most). The lane's farthest cell stands on the east edge
 beside list SRAM 1 (``_61958_`` at 138.5, 87.9 um), and the top's is a slew buffer in the link rows above lane
 7, at the north-east corner of the core (``load_slew10639`` at 1,218.7, 246.4 um), about 100 um east and 140 um
 north of group ``spare_g31``. top-r42 had 33 groups and 232.1 um; the clearance beside the H-tree moved the
