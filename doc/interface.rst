@@ -445,15 +445,15 @@ SRAM ports
 Every SRAM has one port. The order between its users is fixed as below. None of
 these orders changes a result, because results depend only on each pixel's
 accepted timestamps and on the register and calibration values in effect. They
-show only as latency, and an engine's waits stay within the 56-cycle bound of
-``BATCH_MAX``.
+show only as latency, and a job of 16 keeps its 54 cycles (see the specification,
+Engine throughput).
 
 .. csv-table::
    :header: "SRAM", "Users", "Order", "Same word"
    :widths: 14, 30, 24, 32
 
-   "queue bank (3 per lane)", "queue manager's whole-word writes (at most one per cycle over the three banks), the dispatch's read of a job's first word, engine reads of the job's other words", "the write first, then the dispatch's read, then engine reads, lowest-numbered engine first", "a pixel holds at most 32 timestamps in its 8 words, so a write never meets a word that a job has yet to read. A last job's partial word is written from the staging flops at its dispatch, ahead of the job's read of it."
-   "list (2 per lane, used as a pair)", "engine loads (two reads), engine write-backs (two writes during the scan)", "a dispatch's two reads first, then write-backs, lowest-numbered engine first. Dispatches are at least two cycles apart, so loads never overlap.", "the write-back ends before the engine is released, and the pixel is busy until its tracker write, so the pixel's next load reads the new list"
+   "queue bank (3 per lane)", "queue manager's whole-word writes (at most one per cycle over the three banks), the dispatch's read of a job's first word, engine reads of the job's other words", "the write first, then the dispatch's read, then engine reads, lowest-numbered engine first. A dispatch waits for a cycle with no write on its bank, and dispatches to one bank are at least nine cycles apart, so a job's reads meet only writes.", "a pixel holds at most 32 timestamps in its 8 words, so a write never meets a word that a job has yet to read. A last job's partial word is written from the staging flops at its dispatch, ahead of the job's read of it."
+   "list (2 per lane, used as a pair)", "engine loads (two reads), engine write-backs (two writes during the scan)", "a dispatch's two reads first, then write-backs, oldest job first. Dispatches are at least two cycles apart, so loads never overlap.", "the write-back ends before the engine is released, and the pixel is busy until its tracker write, so the pixel's next load reads the new list"
    "tracker (1 per lane)", "engine loads (one read per job), refine unit writes (one per job), read-out (80 reads per band)", "a dispatch's read first, then the refine write, then read-out reads. The read-out runs only when the engines and the refine unit are idle.", "a load is for a pixel that is not busy and a write for one that is, so they never meet on a word"
    "calibration (5 in the top)", "result pipeline reads (one per result), ring commits (``CAL_ADDR``)", "the commit first, and the pipeline stalls for that cycle", "see `Calibration write during a band`_"
    "band buffer (two halves of two)", "pair writes while the half is filling, stream reads while it is streaming", "a half is never filling and streaming at once, so its users never meet", "each word of a half is written once per band"

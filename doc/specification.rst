@@ -139,7 +139,10 @@ dispatched again. The choice among eligible pixels is round robin. It changes no
 result, because the job boundaries of a pixel depend only on its own sequence of
 accepted timestamps. One stage picks an eligible pixel while an engine is free, and
 the next hands it to the lowest-numbered free engine, so dispatches are at least two
-cycles apart and the list loads of two engines never overlap.
+cycles apart and the list loads of two engines never overlap. Two more rules keep a
+job's queue reads free of other readers (see `Engine throughput`_). The dispatch
+stage holds its pixel while a queue write takes the pixel's bank, and after a
+dispatch the pick stage skips that bank's pixels for eight cycles.
 
 The lane keeps a register of 80 fresh flags, all set in one cycle by
 ``band_start`` and by core reset. An engine takes a fresh pixel's list as empty
@@ -151,27 +154,28 @@ Sort engines
 ------------
 
 Each lane has ``ENGINES`` = 2 sort engines. The plan called for three and accepts
-one to four. Synthesis at SS with the registers kept gave the cell counts below,
+one to four. Synthesis at SS with the registers kept, at the lane's high effort, gave the cell counts below,
 and two engines come nearest the planned 37,000 cells per lane while still taking
 more timestamps than the link can deliver (see `Engine throughput`_).
 
 .. csv-table::
    :header: "``ENGINES``", "Cells per lane, synthesis", "Timestamps per lane, 54-cycle jobs"
 
-   "1", "32,158", "436 M/s"
-   "2", "40,745", "871 M/s"
-   "3", "48,510", "1,307 M/s"
-   "4", "57,573", "1,742 M/s"
+   "1", "32,742", "436 M/s"
+   "2", "39,990", "871 M/s"
+   "3", "49,424", "1,307 M/s"
+   "4", "58,926", "1,742 M/s"
 
 An engine runs one job at a time, and its controller takes it through four phases:
 
 1. Load. In the two cycles after the dispatch, the list port reads words 2p and
    2p + 1 of both list SRAMs (up to 32 entries of 16 bits, 512 bits) and the
    tracker port reads the pixel's tracker word. The dispatch itself reads the job's
-   first queue word, unless a queue write takes that bank in the same cycle. The
-   engine loads the list in the third cycle, taking a fresh pixel's list as empty.
+   first queue word, and the controller requests the other words from the first
+   cycle on, one a cycle while the bank is free. The engine loads the list in the
+   third cycle, taking a fresh pixel's list as empty.
 2. Insert. From the third cycle the controller feeds the job's timestamps at one
-   per cycle from a buffer of two queue words. Each arrival waits a cycle in the
+   per cycle from a buffer that holds all four queue words of the job. Each arrival waits a cycle in the
    engine's pending register while its compare vector is formed, and is inserted
    in the next. When the list already holds 32 entries, whichever of the two ends
    or the new arrival lies farthest from the tracked mode is evicted.
@@ -719,32 +723,63 @@ Without any wait on a shared port, a job of 16 runs as follows.
    "hand-off to the refine unit, in the done cycle", "54", "0"
    "occupancy", "", "54"
 
-The hand-off waits only when an older job is released in the same cycle, which
-never raises the longest occupancy (see `Refine unit`_), or when the refine unit's
-store is full. The waits that do count come from the queue SRAMs. A queue write
-always wins its bank, the dispatch's read of the first word comes next, and engine
-reads follow, lower engine first. The first word has no slack, so a lost first read
-delays every arrival by one cycle. Later words are requested as soon as a buffer
-word is free and arrive at least a cycle before they are needed, so each absorbs
-one lost cycle but not a run of them. A late last arrival delays the scan and the
-release by the same number of cycles. How late it comes depends on the traffic, so
-the worst case is measured by the bench rather than read from the RTL. The
-sustained workload reads 56 cycles at both levels, exactly at the limit.
+Every wait that could lengthen a job is on a shared port, and each is bounded
+below, so a job of 16 takes exactly 54 cycles for any traffic and for every
+``ENGINES`` from 1 to 4.
+
+Queue reads
+   A job's four queue words lie in its pixel's bank. Word k is fed from cycle
+   3 + 4k, and a read's data reaches the buffer three cycles after its grant, so
+   the read of word k must be granted by cycle 4k. A queue write always wins its
+   bank. The dispatch therefore waits while a queue write takes its bank, and then
+   reads word 0 in its own cycle (cycle 0). The bank takes no other dispatch before
+   cycle 9, so from cycle 1 to 8 the job's reads of words 1 to 3, requested one a
+   cycle from cycle 1, meet only queue writes.
+
+   Queue writes come from link words, at most one per word, two cycles after the
+   word leaves the FIFO. The link delivers a word every 1.25 ns or more, which is
+   1.838 core cycles. The FIFO's pointer synchronizer shifts a word's first cycle in
+   the core by at most one cycle, and the FIFO gives at most one word a cycle. Any
+   L consecutive core cycles then hold at most floor((L + 1) / 1.838) + 1 queue
+   writes on a bank: three in cycles 1 to 4 and five in cycles 1 to 8. Word 1 is
+   therefore granted by cycle 4 and words 2 and 3 by cycle 8, each in time, and the
+   feed never waits. The last read is granted by cycle 8, which is why the bank
+   takes its next dispatch in cycle 9 at the earliest. While the exposure is closed
+   there are no link writes, and a final job's partial-word write falls in its own
+   cycle 1, ahead of its own reads.
+
+Dequeue
+   The engine takes its timestamps off the pixel's count in one cycle once its
+   last read has returned, by cycle 10, with the lowest-numbered engine first. It
+   waits at most ``ENGINES`` - 1 cycles.
+
+List write-back
+   The write-back is requested from cycle 24 and must end before the release in
+   cycle 54. Loads take the list port first, and write-backs go oldest job first.
+   A younger engine's job then cannot be written back, and so cannot be released
+   and followed by a new load, until this write-back ends. Ahead of it come at most
+   one load (two cycles) and one older write-back (two cycles) per other engine,
+   so it ends by cycle 24 + 4 x (``ENGINES`` - 1) + 1, that is cycle 37 at four
+   engines.
+
+Hand-off
+   The hand-off waits only when an older job is released in the same cycle, which
+   never raises the longest occupancy, or when the refine unit's store is full,
+   which it never is (see `Refine unit`_).
 
 Two engines then take
 
    2 x 16 / 54 x 1.47 GHz = 871 M timestamps/s
 
-per lane at the unobstructed 54 cycles, and 2 x 16 / 56 x 1.47 GHz = 840 M/s at the
-56-cycle limit, against the link's peak of 800 M words/s. These figures count
-occupancy alone. An engine is free again in the cycle after its release, and the
-scheduler's pick and dispatch stages take two more cycles before its next job
-starts, so an engine kept busy starts a job every 56 cycles when unobstructed and
-every 58 at the limit. The sustained rate is then 840 M/s, or
-2 x 16 / 58 x 1.47 GHz = 811 M/s at the limit, 1.4% above the link's peak. The
-margin for SRAM port waits and an uneven spread of photons over the pixels is
-therefore small, and the bench's sustained workload is what shows that it holds.
-One engine takes 16 / 56 x 1.47 GHz = 420 M/s at most, so with
+per lane in occupancy alone, against the link's peak of 800 M words/s. An engine
+is free again in the cycle after its release, and the scheduler's pick and dispatch
+stages take two more cycles before its next job starts, so an engine kept busy
+starts a job every 56 cycles, and two engines take
+2 x 16 / 56 x 1.47 GHz = 840 M/s, 5% above the link's peak. The dispatch's wait
+for a queue write on its bank (at most three cycles, from the bound above) and the
+bank spacing, which holds back a pick only while every eligible pixel is in a bank
+dispatched to in the last eight cycles, come on top of that and do not count as
+occupancy. The testbench's one-bank workloads show that the margin covers them. One engine takes 16 / 56 x 1.47 GHz = 420 M/s at most, so with
 ``ENGINES`` = 1 a lane keeps up with only about half the link's peak rate.
 
 The testbench's sustained workload drives all eight links at 800 M words/s and

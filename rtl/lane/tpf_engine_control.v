@@ -1,6 +1,6 @@
 // Controller of one sort engine. After a dispatch it loads the engine in its third cycle from the list and
-// tracker reads that the list and tracker ports start for it, reads the job's queue words into a two-word
-// buffer and feeds one timestamp a cycle. It writes the list back while the engine scans, hands the scan
+// tracker reads that the list and tracker ports start for it, reads all of the job's queue words into a
+// four-word buffer as soon as the bank is free and feeds one timestamp a cycle. It writes the list back while the engine scans, hands the scan
 // results to the refine unit and reports its occupancy from its first cycle to that release.
 module tpf_engine_control (
     input  wire         clk,
@@ -110,25 +110,23 @@ module tpf_engine_control (
     assign engine_free = ~active;
 
     // Queue reads. A read granted in one cycle has its data on the bank outputs two cycles later. The first
-    // word of a whole job is normally read by the dispatch itself.
+    // word of a whole job is read by the dispatch itself.
     reg  [2:0]  reads_left;
     reg  [1:0]  words_read;
     reg  [2:0]  bank_select;
-    reg  [1:0]  credits;
     reg         sram_stage;
     reg         data_stage;
-    reg  [1:0]  buffered;
-    reg         buffer_write;
-    reg         buffer_read;
+    reg  [2:0]  buffered;
+    reg  [1:0]  buffer_write;
+    reg  [1:0]  buffer_read;
     reg         read_request_reg;
-    reg  [63:0] buffer [0:1];
+    reg  [63:0] buffer [0:3];
 
     wire        feed;
     wire        word_used;
     wire        first_taken = first_read_grant & ~dispatch_partial;
     wire        read_taken = read_request_reg & read_grant;
     wire [2:0]  reads_left_next = reads_left - {2'd0, read_taken};
-    wire [1:0]  credits_next = credits - {1'b0, read_taken} + {1'b0, word_used};
 
     assign read_request = read_request_reg;
     assign read_bank = bank_select;
@@ -147,7 +145,7 @@ module tpf_engine_control (
             data_stage <= 1'b0;
         end else begin
             reads_left <= reads_left_next;
-            read_request_reg <= (reads_left_next != 3'd0) & (credits_next != 2'd0);
+            read_request_reg <= reads_left_next != 3'd0;
             sram_stage <= read_taken;
             data_stage <= sram_stage;
         end
@@ -156,19 +154,17 @@ module tpf_engine_control (
     always @(posedge clk) begin
         if (reset | dispatch) begin
             words_read <= {1'b0, first_taken};
-            credits <= first_taken ? 2'd1 : 2'd2;
-            buffered <= 2'd0;
-            buffer_write <= 1'b0;
-            buffer_read <= 1'b0;
+            buffered <= 3'd0;
+            buffer_write <= 2'd0;
+            buffer_read <= 2'd0;
         end else begin
             if (read_taken)
                 words_read <= words_read + 2'd1;
-            credits <= credits_next;
             if (data_stage)
-                buffer_write <= ~buffer_write;
+                buffer_write <= buffer_write + 2'd1;
             if (word_used)
-                buffer_read <= ~buffer_read;
-            buffered <= buffered + {1'b0, data_stage} - {1'b0, word_used};
+                buffer_read <= buffer_read + 2'd1;
+            buffered <= buffered + {2'd0, data_stage} - {2'd0, word_used};
         end
     end
 
@@ -222,7 +218,7 @@ module tpf_engine_control (
     wire        next_is_partial = partial & (words_left == 3'd2);
     wire [63:0] current_word = buffer[buffer_read];
 
-    assign feed = (feeding | load_stage[2]) & (remaining != 5'd0) & (buffered != 2'd0);
+    assign feed = (feeding | load_stage[2]) & (remaining != 5'd0) & (buffered != 3'd0);
     assign word_used = feed & (slot == last_slot);
 
     always @(posedge clk) begin

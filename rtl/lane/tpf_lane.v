@@ -197,6 +197,7 @@ module tpf_lane #(
     wire [8*ENGINES-1:0] read_address;
     wire [ENGINES-1:0]   read_grant;
     wire                 first_read_grant;
+    wire [2:0]           bank_write;
     wire [3*64-1:0]      bank_data;
     wire                 dispatch_valid;
     wire [ENGINES-1:0]   dispatch_engine;
@@ -239,6 +240,7 @@ module tpf_lane #(
         .first_read_bank    ({dispatch_bank == 2'd2, dispatch_bank == 2'd1, dispatch_bank == 2'd0}),
         .first_read_address ({dispatch_row, dispatch_head, 2'b00}),
         .first_read_grant   (first_read_grant),
+        .bank_write         (bank_write),
         .read_request       (read_request),
         .read_bank          (read_bank),
         .read_address       (read_address),
@@ -259,6 +261,7 @@ module tpf_lane #(
         .pixel_count      (pixel_count),
         .pixel_head       (pixel_head),
         .engine_free      (engine_free),
+        .bank_write       (bank_write),
         .tracker_done     (tracker_done),
         .tracker_pixel    (refine_pixel),
         .dispatch_valid   (dispatch_valid),
@@ -290,6 +293,7 @@ module tpf_lane #(
     wire [6:0]             readout_pixel;
     wire                   readout_grant;
     wire [15:0]            window;
+    wire [8*ENGINES-1:0]   release_cycles;
 
     tpf_list_port #(.ENGINES(ENGINES)) u_list_port (
         .clk               (core_clk),
@@ -299,6 +303,7 @@ module tpf_lane #(
         .writeback_request (writeback_request),
         .writeback_address (writeback_address),
         .writeback_data    (writeback_data),
+        .writeback_age     (release_cycles),
         .writeback_grant   (writeback_grant),
         .load_list         (load_list)
     );
@@ -332,7 +337,6 @@ module tpf_lane #(
     wire [21*ENGINES-1:0] release_window_sum;
     wire [6*ENGINES-1:0]  release_count;
     wire [16*ENGINES-1:0] release_median;
-    wire [8*ENGINES-1:0]  release_cycles;
     wire [ENGINES-1:0]    release_whole;
 
     genvar e;

@@ -1,6 +1,7 @@
 // Port of the two list SRAMs, which hold pixel p at words 2p and 2p+1. A dispatch reads word 2p in the next
 // cycle and word 2p+1 in the one after, and the engine loads the second read straight from the SRAM outputs
-// together with the first, held. Write-backs take the cycles that loads leave free, lowest engine first.
+// together with the first, held. Write-backs take the cycles that loads leave free, oldest job first, so a
+// job's write-back waits only for loads and for older jobs' write-backs.
 module tpf_list_port #(
     parameter ENGINES = 3
 ) (
@@ -11,6 +12,7 @@ module tpf_list_port #(
     input  wire [ENGINES-1:0]     writeback_request,
     input  wire [8*ENGINES-1:0]   writeback_address,
     input  wire [256*ENGINES-1:0] writeback_data,
+    input  wire [8*ENGINES-1:0]   writeback_age,
     output reg  [ENGINES-1:0]     writeback_grant,
     output wire [511:0]           load_list
 );
@@ -26,10 +28,22 @@ module tpf_list_port #(
     wire [255:0] read_data;
 
     // write-back choice
-    reg          writeback_taken;
-    reg  [7:0]   writeback_choice_address;
-    reg  [255:0] writeback_choice_data;
-    integer      e;
+    reg  [ENGINES-1:0] writeback_oldest;
+    reg                writeback_taken;
+    reg  [7:0]         writeback_choice_address;
+    reg  [255:0]       writeback_choice_data;
+    integer            e;
+    integer            other;
+
+    always @(*) begin
+        for (e = 0; e < ENGINES; e = e + 1) begin
+            writeback_oldest[e] = writeback_request[e];
+            for (other = 0; other < ENGINES; other = other + 1) begin
+                if (other != e && writeback_request[other] && writeback_age[8*other +: 8] > writeback_age[8*e +: 8])
+                    writeback_oldest[e] = 1'b0;
+            end
+        end
+    end
 
     always @(*) begin
         writeback_grant = {ENGINES{1'b0}};
@@ -37,7 +51,7 @@ module tpf_list_port #(
         writeback_choice_address = 8'd0;
         writeback_choice_data = 256'd0;
         for (e = 0; e < ENGINES; e = e + 1) begin
-            if (!writeback_taken && writeback_request[e] && !dispatch && !second_read) begin
+            if (!writeback_taken && writeback_oldest[e] && !dispatch && !second_read) begin
                 writeback_grant[e] = 1'b1;
                 writeback_taken = 1'b1;
                 writeback_choice_address = writeback_address[8*e +: 8];

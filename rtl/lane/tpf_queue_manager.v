@@ -47,6 +47,7 @@ module tpf_queue_manager #(
     input  wire [2:0]           first_read_bank,
     input  wire [7:0]           first_read_address,
     output wire                 first_read_grant,
+    output wire [2:0]           bank_write,
 
     // engine reads
     input  wire [ENGINES-1:0]   read_request,
@@ -269,6 +270,7 @@ module tpf_queue_manager #(
             end
 
             assign bank_grant[ENGINES*b +: ENGINES] = grant;
+            assign bank_write[b] = write_here;
             assign first_read_taken[b] = first_here & ~write_here;
 
             tpf_sram_256x64 u_queue_sram (

@@ -2,6 +2,8 @@
 // has ended. One stage picks an eligible pixel round robin and the next hands it to the lowest free engine,
 // so dispatches are at least two cycles apart and the list loads of two engines never overlap. A pixel stays
 // busy from its dispatch until its tracker word is written, and stays fresh until its first tracker write.
+// A dispatch waits for a cycle in which no queue write takes its bank, and a bank takes no further dispatch
+// for eight cycles, so that a job's queue reads only ever wait for queue writes.
 module tpf_scheduler #(
     parameter ENGINES = 3
 ) (
@@ -12,6 +14,7 @@ module tpf_scheduler #(
     input  wire [80*6-1:0]      pixel_count,
     input  wire [79:0]          pixel_head,
     input  wire [ENGINES-1:0]   engine_free,
+    input  wire [2:0]           bank_write,
 
     // tracker written by the refine unit
     input  wire                 tracker_done,
@@ -80,10 +83,38 @@ module tpf_scheduler #(
         end
     endgenerate
 
+    // A job's queue reads end by its eighth cycle, so the next dispatch to its bank comes nine or more cycles
+    // later and its reads never meet another job's.
+    reg  [2:0]  bank_hold [0:2];
+    wire [2:0]  bank_dispatch;
+    wire [2:0]  bank_closed_next;
+    wire [79:0] pixel_closed_next;
+
+    genvar b;
+    generate
+        for (b = 0; b < 3; b = b + 1) begin : g_bank
+            assign bank_dispatch[b] = dispatch_valid & (dispatch_bank == b);
+            assign bank_closed_next[b] = bank_dispatch[b] | (bank_hold[b] > 3'd1);
+
+            always @(posedge clk) begin
+                if (reset)
+                    bank_hold[b] <= 3'd0;
+                else if (bank_dispatch[b])
+                    bank_hold[b] <= 3'd7;
+                else if (bank_hold[b] != 3'd0)
+                    bank_hold[b] <= bank_hold[b] - 3'd1;
+            end
+        end
+
+        for (p = 0; p < 80; p = p + 1) begin : g_closed
+            assign pixel_closed_next[p] = bank_closed_next[p % 3];
+        end
+    endgenerate
+
     // Eligibility is registered with the busy flags and round-robin mask of the next cycle.
     wire [79:0] busy_next;
     wire [79:0] upper_mask_next = choice_valid ? above_dispatch : upper_mask;
-    wire [79:0] eligible_next = ~busy_next & (count_full_job | ({80{draining}} & count_nonzero));
+    wire [79:0] eligible_next = ~busy_next & ~pixel_closed_next & (count_full_job | ({80{draining}} & count_nonzero));
 
     always @(posedge clk) begin
         if (reset) begin
@@ -99,6 +130,10 @@ module tpf_scheduler #(
         end
     end
 
+    // A dispatch reads the job's first queue word in its own cycle, which a queue write would take, so it
+    // waits while one takes its bank.
+    wire write_wait = |(bank_write & {dispatch_bank == 2'd2, dispatch_bank == 2'd1, dispatch_bank == 2'd0});
+
     // pick stage
     wire        pick_allowed = (|engine_free) & ~choice_valid;
     wire [79:0] picked = (eligible_upper != 80'd0) ? lowest_one(eligible_upper) : lowest_one(eligible);
@@ -107,7 +142,7 @@ module tpf_scheduler #(
         if (reset)
             choice_valid <= 1'b0;
         else
-            choice_valid <= pick_allowed & (eligible != 80'd0);
+            choice_valid <= (choice_valid & write_wait) | (pick_allowed & (eligible != 80'd0));
     end
 
     always @(posedge clk) begin
@@ -161,17 +196,17 @@ module tpf_scheduler #(
 
     wire whole_job = chosen_count[5] | chosen_count[4];
 
-    assign dispatch_valid = choice_valid;
-    assign dispatch_engine = engine_choice & {ENGINES{choice_valid}};
+    assign dispatch_valid = choice_valid & ~write_wait;
+    assign dispatch_engine = engine_choice & {ENGINES{dispatch_valid}};
     assign dispatch_count = whole_job ? 5'd16 : {1'b0, chosen_count[3:0]};
     assign dispatch_head = chosen_head;
     assign dispatch_fresh = chosen_fresh;
     assign dispatch_partial = ~whole_job & (chosen_count[1:0] != 2'd0);
-    assign flush_valid = choice_valid & dispatch_partial;
+    assign flush_valid = dispatch_valid & dispatch_partial;
     assign flush_word = {chosen_head, chosen_count[3:2]};
 
     // busy and fresh flags
-    wire [79:0] dispatched = choice & {80{choice_valid}};
+    wire [79:0] dispatched = choice & {80{dispatch_valid}};
 
     assign busy_next = (busy | dispatched) & ~tracker_hit;
 
