@@ -381,7 +381,7 @@ specification.
    :header: "Reset alone", "Clears", "Keeps"
    :widths: 14, 50, 36
 
-   "``core_rst_n``", "every ``core_clk`` register in the top and the lanes: queues, engines, exposure (closed), fresh flags (all set), busy flags, band buffer halves (free), counters, and the core copies of ``WINDOW`` and ``SCALE`` (to their defaults). Both sides of every link FIFO, through the write side's reset.", "the ring domain, ring-side registers and staged calibration data, SRAM contents"
+   "``core_rst_n``", "every ``core_clk`` register in the top and the lanes: queues, engines, exposure (closed), fresh flags (all set), busy flags, band buffer halves (free), counters, and the core copies of ``WINDOW`` and ``SCALE`` (to their defaults). Both sides of every link FIFO, through the write side's reset. In the ring domain only ``ring_overrun`` of the top's ``STATUS``, through a reset synchronizer of its own in ``ring_clk``.", "the rest of the ring domain, with the ring-side registers and staged calibration data, SRAM contents"
    "``ring_rst_n``", "ring registers, staged ``CAL_DATA``, shadow registers and the ring pipeline. A frame in flight is lost, and ``ring_out_frame`` is 0 during the reset.", "the core domain, including the core copies of ``WINDOW`` and ``SCALE``"
    "``lane<N>_rx_rst_n``", "lane N's FIFO write side and ``rx_alive``, and with them the FIFO contents (both pointers). If the exposure is open it is closed as by a marker, ``RX_RESETS`` counts 1 and every result of the lane for this band carries the ``rx_reset`` flag.", "timestamps already in the queues, which are processed normally, and every other domain and lane"
 
@@ -404,6 +404,7 @@ Clock-domain crossings
    "``ring_clk``", "``core_clk``", "register writes (address and value)", "request with held data through a two-flop synchronizer, acknowledge back the same way. The lanes use a toggle request, and the top a four-phase one."
    "``core_clk``", "``ring_clk``", "status, counters and core copies", "free-running snapshot handshake into ring-side shadow registers, held data"
    "asynchronous", "each domain", "``core_rst_n``, ``ring_rst_n``, ``rx_rst_n``", "``tpf_reset_sync`` per domain and level"
+   "asynchronous", "``ring_clk``", "``core_rst_n`` at the top's ring root", "reset synchronizer in ``ring_clk`` whose output clears ``ring_overrun``. Its asynchronous assertion catches a core reset pulse shorter than a ``ring_clk`` period."
    "static", "all", "``scan_mode``, ``lane_id``", "constant in each mode"
 
 Every synchronizer is an instance of ``tpf_sync2`` or ``tpf_reset_sync``.

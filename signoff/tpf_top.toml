@@ -55,8 +55,8 @@ reason = "lockup latches hold the last bit of a chain segment for half a scan_cl
 # Clock-domain crossings of the top's own logic. The lanes' crossings are signed off at the lane's level.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_bridge.snapshot_acknowledge", "u_ring_bridge.write_acknowledge", "u_ring_node.snapshot_request", "u_ring_node.write_request", "u_core_reset_sync.stage2_n"]
-reason = "four-phase request and toggle acknowledges of the ring root, and the core reset into the ring root, each through a two-flop synchronizer"
+from = ["u_ring_bridge.snapshot_acknowledge", "u_ring_bridge.write_acknowledge", "u_ring_node.snapshot_request", "u_ring_node.write_request"]
+reason = "the ring root's four-phase write request and acknowledge, and its snapshot request and acknowledge, which toggle, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -74,8 +74,8 @@ reason = "a ring write's kind, value and calibration words are held while its re
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n"]
-reason = "the core reset is asserted at once and released through the top's two-flop reset synchronizer"
+to = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n", "u_core_reset_ring_sync.stage1_n", "u_core_reset_ring_sync.stage2_n"]
+reason = "the core reset is asserted at once and released through the top's two-flop reset synchronizers, one in core_clk and one in ring_clk for the ring root's overrun flag, which a pulse between two ring_clk edges therefore still clears"
 
 [[crossing]]
 scheme = "other"

@@ -84,6 +84,7 @@ module tpf_top (
     // resets
     wire core_reset;
     wire ring_reset;
+    wire core_reset_ring;
 
     tpf_reset_sync u_core_reset_sync (
         .clk        (core_clock),
@@ -95,6 +96,15 @@ module tpf_top (
         .clk        (ring_clock),
         .reset_in_n (ring_rst_n),
         .reset_out  (ring_reset)
+    );
+
+    // The ring root's overrun flag lives in ring_clk and is also cleared by a core reset. So core_rst_n
+    // has a reset synchronizer in ring_clk too, whose asynchronous assertion catches a pulse that falls
+    // between two ring_clk edges.
+    tpf_reset_sync u_core_reset_ring_sync (
+        .clk        (ring_clock),
+        .reset_in_n (core_rst_n),
+        .reset_out  (core_reset_ring)
     );
 
     // lanes
@@ -536,7 +546,7 @@ module tpf_top (
         .clk                  (ring_clock),
         .reset                (ring_reset),
         .scan_enable          (scan_en),
-        .core_reset           (core_reset),
+        .core_reset           (core_reset_ring),
         .ring_in_data         (ring_in_data),
         .ring_in_frame        (ring_in_frame),
         .node_data            (chain_data[7:0]),

@@ -35,14 +35,13 @@ module tpf_top_ring_node (
 
     wire write_acknowledge_sync;
     wire snapshot_acknowledge_sync;
-    wire core_reset_sync;
 
     tpf_sync2 #(
-        .WIDTH (3)
+        .WIDTH (2)
     ) u_sync (
         .clk      (clk),
-        .data_in  ({core_reset, snapshot_acknowledge, write_acknowledge}),
-        .data_out ({core_reset_sync, snapshot_acknowledge_sync, write_acknowledge_sync})
+        .data_in  ({snapshot_acknowledge, write_acknowledge}),
+        .data_out ({snapshot_acknowledge_sync, write_acknowledge_sync})
     );
 
     // frame decode
@@ -146,8 +145,8 @@ module tpf_top_ring_node (
             write_request <= 1'b0;
             overrun <= 1'b0;
         end else begin
-            // overrun is sticky until a core reset, which reaches the ring side through the synchronizer
-            if (core_reset_sync) begin
+            // overrun is sticky until a ring or core reset, each synchronized to clk at the top
+            if (core_reset) begin
                 overrun <= 1'b0;
             end else if (write_any & busy) begin
                 overrun <= 1'b1;
