@@ -158,6 +158,8 @@
     ],
     "plusargs": [
       "+test=workload",
+      "+test=round_orders",
+      "+test=bank_burst",
       "+test=late_lane",
       "+test=stall",
       "+test=core_reset",

@@ -120,8 +120,15 @@ longint link_sent [LINKS];
 bit link_running [LINKS];
 bit wire_exposure_open [LINKS];
 
+// A link can run slower than 800 MHz by link_stretch ns in each half period
+real link_stretch [LINKS];
+
 function automatic real link_phase(int link);
   return 0.05 + 0.151 * link;
+endfunction
+
+function automatic real link_period(int link);
+  return 1.25 + 2.0 * link_stretch[link];
 endfunction
 
 function automatic void link_push(int link, link_item_t item);
@@ -154,8 +161,8 @@ for (genvar link = 0; link < LINKS; link++) begin : g_link
         rx_valid[link] = 1'b0;
         wait (link_running[link] && link_backlog[link] > 0);
         offset = $realtime - link_phase(link);
-        offset = offset - 1.25 * $floor(offset / 1.25);
-        if (offset > 0.001) #(1.25 - offset);
+        offset = offset - link_period(link) * $floor(offset / link_period(link));
+        if (offset > 0.001) #(link_period(link) - offset);
         idle_cycles = 0;
       end
       item = '0;
@@ -169,13 +176,13 @@ for (genvar link = 0; link < LINKS; link++) begin : g_link
       rx_data[link] = item.word[23:12];
       rx_valid[link] = item.valid_hi;
       #(RX_EARLY) rx_clk[link] = 1'b1;
-      #(RX_LATE);
+      #(RX_LATE + link_stretch[link]);
       rx_data[link] = item.word[11:0];
       rx_valid[link] = item.valid_lo;
       #(RX_EARLY) rx_clk[link] = 1'b0;
       if (item.valid_hi || item.valid_lo) link_sent[link]++;
       if (item.closes) wire_exposure_open[link] = 1'b0;
-      #(RX_LATE);
+      #(RX_LATE + link_stretch[link]);
     end
   end
 end
@@ -324,7 +331,49 @@ function automatic void queue_spread_band(int link, tpf_random source, int round
   end
 endfunction
 
-// Ring master: frames start 8 cycles apart, echoes are matched in order on ring_out
+// One band to the pixels of one queue bank (p mod 3 = bank): every round visits each of them once in a shuffled
+// order
+function automatic void queue_bank_band(int link, tpf_random source, int bank, int rounds, int band_seed,
+                                        int signal_percent);
+  int pixels [$];
+  for (int pixel = bank; pixel < PIXELS; pixel += 3) pixels.push_back(pixel);
+  for (int round = 0; round < rounds; round++) begin
+    for (int i = pixels.size() - 1; i > 0; i--) begin
+      int other;
+      int swap;
+      other = source.below(i + 1);
+      swap = pixels[i];
+      pixels[i] = pixels[other];
+      pixels[other] = swap;
+    end
+    foreach (pixels[i]) begin
+      int peak;
+      peak = 1500 + ((pixels[i] * 797 + band_seed * 331 + link * 2203) % 60000);
+      send_photon(link, pixels[i], photon_time(source, peak, 6, signal_percent));
+    end
+  end
+endfunction
+
+// Stimulus seeds. A run's +seed=N moves every order it draws, so that a workload can be repeated in other orders.
+int seed_offset = 0;
+
+// The seed goes through a variable: Verilator 5.046 passes 0 for a function call given straight to new()
+function automatic tpf_random order_source(int unsigned base, int order);
+  int unsigned seed;
+  seed = base ^ (32'h9E37_79B9 * (seed_offset + order + 1));
+  order_source = new(seed);
+endfunction
+
+// Figures of a throughput run, from counters read by check_lane_counters
+function automatic void report_throughput(longint sent);
+  longint dropped;
+  dropped = sent - read_accepted_total;
+  $display("FIGURE batch_cycles %0d", batch_figure);
+  $display("FIGURE dropped %0d", dropped);
+  if (dropped != 0) report_error($sformatf("%0d timestamps dropped in test %s", dropped, test_name));
+endfunction
+
+// Ring master: frames start ring_gap + 4 cycles apart, echoes are matched in order on ring_out
 
 typedef struct {
   bit read;
@@ -336,6 +385,8 @@ typedef struct {
   longint sent_cycle;
 } ring_frame_t;
 
+// Idle cycles between frames. Below 4, frames come closer than the interface allows.
+int ring_gap = 4;
 ring_frame_t ring_pending [$];
 ring_frame_t ring_flight [$];
 int ring_next_ticket = 0;
@@ -384,7 +435,7 @@ initial begin : ring_driver
       endcase
       byte_index = (byte_index == 3) ? -1 : byte_index + 1;
       idle = 0;
-    end else if (idle >= 4 && ring_pending.size() > 0) begin
+    end else if (idle >= ring_gap && ring_pending.size() > 0) begin
       frame = ring_pending.pop_front();
       frame.sent_cycle = ring_cycle;
       ring_flight.push_back(frame);

@@ -271,9 +271,7 @@ module tpf_lane_tb;
 
     read_accepted_total = 0;
     check_counters();
-    $display("FIGURE batch_cycles %0d", batch_figure);
-    $display("FIGURE dropped %0d", sent_in_exposure - read_accepted_total);
-    if (sent_in_exposure != read_accepted_total) report_error("timestamps dropped in the workload");
+    report_throughput(sent_in_exposure);
   endtask
 
   // Pixel 0 is dispatched twice in a row and its last job, right before the marker, has one timestamp
@@ -319,7 +317,7 @@ module tpf_lane_tb;
     check_counters();
   endtask
 
-  // A burst to one pixel right after band_start, beyond its queue
+  // A burst to one pixel right after band_start, beyond its queue, then bursts to one queue bank
   task automatic test_burst();
     localparam int BURST = 150;
     localparam int BURST_PIXEL = 7;
@@ -371,6 +369,26 @@ module tpf_lane_tb;
     queue_spread_band(0, stimulus, 20, 5, 60);
     finish_band(6);
     check_counters();
+
+    bank_bands();
+    check_counters();
+  endtask
+
+  // A photon in every link cycle, all to the pixels of one queue bank, a band for each bank
+  task automatic bank_bands();
+    ready_policy = READY_ALWAYS;
+    for (int bank = 0; bank < 3; bank++) begin
+      lane_band_start();
+      queue_bank_band(0, stimulus, bank, 56, 30 + bank, 60);
+      finish_band(20 + bank);
+    end
+  endtask
+
+  task automatic test_bank_burst();
+    bank_bands();
+    read_accepted_total = 0;
+    check_counters();
+    report_throughput(sent_in_exposure);
   endtask
 
   // Entries within W of full scale, with W changed over the ring
@@ -975,12 +993,14 @@ module tpf_lane_tb;
     ring_rst_n = 1'b0;
     rx_rst_n[0] = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed_offset)) stimulus = order_source(32'h5EED_0001, 0);
     start_watchdog(60000.0);
     apply_resets();
     case (test_name)
       "workload": test_workload();
       "lowlight": test_lowlight();
       "burst": test_burst();
+      "bank_burst": test_bank_burst();
       "fullscale": test_fullscale();
       "framing": test_framing();
       "rx_reset": test_rx_reset();

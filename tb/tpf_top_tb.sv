@@ -495,11 +495,47 @@ module tpf_top_tb;
 
     read_accepted_total = 0;
     check_run_end(-1);
+    report_throughput(sent_in_exposure);
+  endtask
 
-    // Photons sent to valid pixels inside exposures that the lanes did not accept
-    $display("FIGURE batch_cycles %0d", batch_figure);
-    $display("FIGURE dropped %0d", sent_in_exposure - read_accepted_total);
-    if (sent_in_exposure != read_accepted_total) report_error("timestamps dropped in the workload");
+  // Three bands like the workload's, each with its rounds in another order, and each link a few picoseconds
+  // slower than the one before. 32 rounds give every pixel two jobs of 16, the second on a full list, which is the
+  // longest job, and no short last job to drain after the marker.
+  task automatic test_round_orders();
+    localparam int ORDERS = 3;
+    int band [ORDERS];
+    int ticket;
+    ready_policy = READY_RANDOM;
+    cal_change_every = 40;
+    for (int link = 0; link < LINKS; link++) link_stretch[link] = 0.001 * link;
+
+    for (int order = 0; order < ORDERS; order++) begin
+      stimulus = order_source(32'h5EED_0002, order);
+      take_band(2, band[order]);
+      if (order == 0) ticket = cal_band(2);
+      queue_all_lanes(32, 90 + order);
+      finish_band_after(band[order], ticket);
+    end
+
+    read_accepted_total = 0;
+    check_run_end(-1);
+    report_throughput(sent_in_exposure);
+  endtask
+
+  // One band in which every lane sends a photon in every link cycle, all to the pixels of one queue bank
+  task automatic test_bank_burst();
+    int band;
+    int ticket;
+    ready_policy = READY_ALWAYS;
+    cal_change_every = 40;
+    take_band(14, band);
+    ticket = cal_band(14);
+    for (int link = 0; link < LINKS; link++) queue_bank_band(link, stimulus, link % 2, 64, 95, 60);
+    finish_band_after(band, ticket);
+
+    read_accepted_total = 0;
+    check_run_end(-1);
+    report_throughput(sent_in_exposure);
   endtask
 
   // Back-to-back bands 5 and 6 in which lane 7 is the last to finish
@@ -905,8 +941,9 @@ module tpf_top_tb;
   endtask
 
   // Two writes of SCALE while core_clk is stopped: the second is an overrun, and ring_overrun is sticky until
-  // core reset
+  // core reset. Then an overrun with core_clk running, cleared by a short core reset.
   task automatic test_overrun();
+    int ticket;
     core_hold = 1'b1;
     ring_write(TOP_NODE, REG_SCALE, 'h0123);
     ring_write(TOP_NODE, REG_SCALE, 'h0456);
@@ -926,6 +963,26 @@ module tpf_top_tb;
     ring_settle();
     ring_check("SCALE after core reset", TOP_NODE, REG_SCALE, SCALE_DEFAULT);
     ring_check("top STATUS after core reset", TOP_NODE, REG_TOP_STATUS, 'b000001);
+
+    // Four SCALE writes 5 ring cycles apart with core_clk running, so the later ones meet an outstanding transfer
+    ring_gap = 1;
+    for (int i = 0; i < 4; i++) ticket = ring_post(1'b0, TOP_NODE, REG_SCALE, 'h0200 + i, 1'b0);
+    ring_wait(ticket);
+    ring_gap = 4;
+    ring_settle();
+    ring_check("top STATUS after SCALE writes 5 ring cycles apart", TOP_NODE, REG_TOP_STATUS, 'b100001);
+
+    // A core reset of 10 core cycles between two ring_clk edges must clear ring_overrun as well
+    @(posedge ring_clk);
+    #(0.4);
+    core_rst_n = 1'b0;
+    #(10 * core_period);
+    clear_lane_expectations();
+    core_rst_n = 1'b1;
+    wake_links();
+    wait_ring(30);
+    ring_check("top STATUS after a core reset between ring_clk edges", TOP_NODE, REG_TOP_STATUS, 'b000001);
+    ring_check("SCALE after a core reset between ring_clk edges", TOP_NODE, REG_SCALE, SCALE_DEFAULT);
   endtask
 
   // Range rounding at chosen d and SCALE. Each case has a lane and pixel of its own, offset k of every word of
@@ -1006,10 +1063,13 @@ module tpf_top_tb;
     ring_rst_n = 1'b0;
     for (int link = 0; link < LINKS; link++) rx_rst_n[link] = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed_offset)) stimulus = order_source(32'h5EED_0002, 0);
     start_watchdog(60000.0);
     apply_resets();
     case (test_name)
       "workload": test_workload();
+      "round_orders": test_round_orders();
+      "bank_burst": test_bank_burst();
       "late_lane": test_late_lane();
       "stall": test_stall();
       "core_reset": test_core_reset();
