@@ -17,18 +17,26 @@ level_synth = $(BUILD_ROOT)/$(1)/synth
 # register clock pins keeps them under the kit's 60 ps at typical.
 TREE_LIMITS ?= -max_skew 30 -max_slew 60
 
+# Repair settings that only laypnr takes, by level; stage_setup.tcl sources them at each stage and the ECO
+REPAIR_SETTINGS_tpf_lane := $(CURDIR)/tools/lane_repair.tcl
+
 # The stock flow on one level; the netlist and SDC of synthesis count as made. Its stages run one at a time even
 # under make -j, where two stages of one call would otherwise start together.
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call level_work,$(1)) \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) TREE_LIMITS="$(TREE_LIMITS)" \
+	REPAIR_SETTINGS_TCL="$(REPAIR_SETTINGS_$(1))" \
 	-o $(call level_results,$(1))/1_2_yosys.v -o $(call level_results,$(1))/1_2_yosys.sdc
+
+# Synthesis effort by level. With normal effort the lane's netlist left the sort engine's scan compare 16 ps
+# short of the clock after the ECO; with high effort the same RTL closed with 12 ps to spare.
+SYNTH_EFFORT_tpf_lane := high
 
 # Synthesis of a level from the flow's variables, then its first database
 define synthesize
 	$(call orfs,$(1)) vars
 	mkdir -p $(call level_synth,$(1)) $(call level_results,$(1))
-	bash -c 'set -o pipefail; . $(call level_objects,$(1))/vars.sh && \
+	bash -c 'set -o pipefail; . $(call level_objects,$(1))/vars.sh && SYNTH_EFFORT=$(SYNTH_EFFORT_$(1)) \
 		$(SYNTHESIS_EXE) tools/synth.tcl $(call level_synth,$(1)) $(THREADS) 2>&1 | tee $(call level_synth,$(1))/synth.log'
 	cp $(call level_synth,$(1))/$(1).v $(call level_results,$(1))/1_2_yosys.v
 	cp $$(bash -c '. $(call level_objects,$(1))/vars.sh && echo $$SDC_FILE') $(call level_results,$(1))/1_2_yosys.sdc
@@ -79,6 +87,7 @@ endef
 define eco_pass
 	$(call extract,$(1),$(basename $(2)))
 	bash -c '. $(call level_objects,$(1))/vars.sh && ECO_IN=$(2) ECO_OUT=$(3) ECO_SDC=$(4) ECO_HOLD_ONLY=$(5) \
+		REPAIR_SETTINGS_TCL="$(REPAIR_SETTINGS_$(1))" \
 		ECO_SETUP_MARGIN=$(6) ECO_HOLD_MARGIN=$(7) ECO_SPEF=$(call level_results,$(1))/$(basename $(2)).spef \
 		$(LAYOUT_EXE) -exit -no_init -threads $(THREADS) flow/common/eco.tcl' > $(call level_logs,$(1))/eco_$(3).log 2>&1 \
 		|| (tail -20 $(call level_logs,$(1))/eco_$(3).log; exit 1)

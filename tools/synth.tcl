@@ -25,7 +25,12 @@ read_rtl -top $top {*}$::env(VERILOG_FILES)
 set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP_MODULES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -stages $out_dir/stages
+# A level may ask for more rounds of optimization (SYNTH_EFFORT, from tools/flow.mk)
+set effort_args {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort_args [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort_args -stages $out_dir/stages
 write_netlist $out_dir/$top.v
 
 # Reports
