@@ -67,8 +67,8 @@ ci-sealed:
 	$(SIGNOFF) run signoff/tpf_lane.toml --only $(SEALED_GROUPS) --out $(CI_OUT)/sealed_lane
 	$(SIGNOFF) run signoff/tpf_top.toml --only $(SEALED_GROUPS) --out $(CI_OUT)/sealed_top
 
-# The project's own checks of floorplan, routing layers, scan chains and flavours, the scan shift simulation
-# and flat timing, each also seen to fail on a bad input. A check that fails passes here only while
+# The project's own checks of floorplan, routing layers, scan chains and flavours, the scan shift simulation,
+# flat timing and the lane bench at ENGINES = 4, each also seen to fail on a bad input. A check that fails passes here only while
 # signoff/pending lists its key.
 define own_check
 	$(MAKE) --no-print-directory -f $(2) $(3) || \
@@ -88,7 +88,12 @@ ci-checks:
 	$(call own_check,spares_top,scripts/checks.mk,check-spares-top)
 	$(call own_check,scan_shift,scripts/scan_shift.mk,scan-shift-lane scan-shift-top)
 	$(call own_check,flat_timing,scripts/flat_timing.mk,flat-timing)
+	$(call own_check,engines,tools/engines.mk,check-engines)
 	$(MAKE) -f scripts/checks.mk check-bad-inputs
+	@if $(MAKE) --no-print-directory -f tools/engines.mk check-engines ENGINES=2 \
+		ENGINES_WORK=$(BUILD_ROOT)/engines_bad > /dev/null 2>&1; then \
+		echo "check-engines passed a lane copy that nothing changed"; exit 1; \
+	else echo "check-engines rejects a lane copy that nothing changed"; fi
 	$(MAKE) -f scripts/scan_shift.mk scan-shift-cut
 	$(MAKE) -f scripts/flat_timing.mk flat-timing-bad
 
