@@ -66,8 +66,8 @@ Clocks
    :widths: 18, 22, 12, 48
 
    "``core_clk``", "chip PLL", "1.47 GHz", "enters at the southwest corner pin. Setup uncertainty 20 ps and hold 8 ps are budgeted inside the block."
-   "``lane<N>_rx_clk``", "TDC die, forwarded with lane N's data", "800 MHz", "center-aligned with the data (see the TPF interface specification). May stop, and is asynchronous to every other clock."
-   "``ring_clk``", "chip controller", "100 MHz", "asynchronous to ``core_clk``"
+   "``lane<N>_rx_clk``", "TDC die, forwarded with lane N's data", "800 MHz", "center-aligned with the data (see the TPF interface specification). May run at any lower frequency, and may stop only after the rising edge that follows the last word. Asynchronous to every other clock."
+   "``ring_clk``", "chip controller", "100 MHz", "asynchronous to ``core_clk``, and may run at any lower frequency"
    "``scan_clk``", "tester", "100 MHz", "used in scan only"
 
 ``scan_mode`` selects ``scan_clk`` on every clock root through plain multiplexers,
@@ -230,9 +230,47 @@ Band sequencing
 
 For each band of the frame, the sensor sequencer waits for ``band_ready``, then
 sets ``band_start`` for one ``core_clk`` cycle with ``band_index`` (0 to 29). The
-exposures of all lanes open a few cycles later, in the same cycle. The TDC die then sends the band's
-photons on each link and ends each lane's exposure with a marker word. Photons sent
-before ``band_start`` reaches the lanes or after the marker are dropped and counted.
+exposures of all lanes open six core cycles after the edge at which ``band_start`` is
+taken, in the same cycle. The TDC die then sends the band's photons on each link and
+ends each lane's exposure with a marker word. A word whose high half reaches the
+``rx_`` pins 1.25 ns or more after that edge meets the open exposure (TPF interface
+specification, Band control). Photons sent after the marker are dropped and counted,
+and so can be photons sent earlier than that. A marker sent earlier can be ignored,
+which leaves the lane's exposure open until a flush through ``CONTROL``.
+
+The 1.25 ns is derived from the registers on both paths and from the clocks'
+insertion. On its way to a lane's exposure flag, ``band_start`` passes six registers
+(the top's take register, its send register, three start stages and the lane's
+input register), so the flag rises at the sixth edge after the edge E at which
+``band_start`` is taken. A word meets the open exposure if the lane's FIFO output
+register takes it at E + 6 or later. The word enters the link FIFO at the ``rx_clk``
+rising edge after its low half, 1.25 ns after the edge that samples its high half,
+and its Gray write pointer reaches the two-flop synchronizer in the core within one
+core cycle (a maximum delay of 680 ps in the lane's constraints). The synchronizer's
+two flops and the output register then take it at three successive edges. The word
+therefore meets the open exposure if the synchronizer catches the pointer at E + 4
+or later, and the closed one if it catches it at E + 3 or earlier. With ideal clocks
+the cut lies between 2 x 0.680 - 1.25 = 0.11 ns and 3 x 0.680 - 1.25 = 0.79 ns
+after E.
+
+In the layout, ``core_clk`` reaches the lanes' flops 581.1 to 599.5 ps after its pin
+at SS and 425.6 to 442.9 ps at FF, and ``rx_clk`` reaches the capture flops 179.8 to
+183.7 ps and 113.2 to 115.1 ps after its pin (flat timing of top-r45 with lane-r11).
+We take the capture flops' figure for the write pointer, which sits on the same
+tree. Counted at the pins, the cut then lies between 0.11 + 0.581 - 0.184 = 0.51 ns
+and 0.79 + 0.600 - 0.180 = 1.21 ns after E at SS, and between 0.42 and 1.12 ns at
+FF. The interface specification rounds these outward to 0 and 1.25 ns, which also
+covers the synchronizer's setup and hold window. Note that E is counted at the
+``core_clk`` pin, and the sequencer's registers see it about one mean insertion
+later (see `Port budgets`_).
+
+At a lane's own ports the lane samples ``band_start`` at E + 5, so with ideal clocks
+the cut lies between 3 x 0.680 + 1.25 = 3.29 ns and 2 x 0.680 + 1.25 = 2.61 ns
+before that edge. The lane's ``core_clk`` tree adds 170.3 to 184.6 ps at SS and
+113.1 to 126.3 ps at FF from its pin. The run gives no ``rx_clk`` insertion from the
+lane's own pin, so it is taken as anything from 0 to the top's figure. The cut then
+lies between 3.30 and 2.43 ns before the lane's edge at SS and between 3.29 and
+2.48 ns at FF, which the interface specification gives as 3.4 and 2.4 ns.
 
 The band's 640 zones leave on ``res_`` in raster order once all of them have reached
 the band buffer, and at one zone per cycle this takes at least 640 core cycles (435 ns).

@@ -121,7 +121,9 @@ each. The half sampled at the rising edge carries ``word[23:12]`` and ``valid_hi
 and the half sampled at the following falling edge ``word[11:0]`` and
 ``valid_lo``. For example, a photon at time 0x1234 on pixel 45 is the word
 0x2D1234 and is sent as 0x2D1 and then 0x234. A marker is sent as 0x800 and 0x000.
-An idle cycle has ``rx_valid`` low on both edges.
+An idle cycle has ``rx_valid`` low on both edges. A word is written into the lane's
+link FIFO at the rising edge after its low half, so ``rx_clk`` may stop only after
+the rising edge that follows the last word.
 
 The link is center-aligned DDR. At the top's pins, ``rx_data`` and ``rx_valid``
 are valid from 220 ps before to 220 ps after every edge of ``rx_clk``, rising and
@@ -164,6 +166,20 @@ A taken ``band_start`` makes the lowest-numbered free half the filling half of t
 band, with ``band_index`` latched, and reaches every lane as a one-cycle
 ``band_start`` in the same cycle. ``band_ready`` is 0 from the cycle after a taken
 ``band_start`` until every lane has lowered and raised ``band_done`` again.
+
+Every lane's exposure opens six core cycles after the ``core_clk`` edge at which
+``band_start`` is taken. A word whose high half reaches the ``rx_`` pins before that
+edge is handled with the exposure closed (see `Word handling`_), one whose high half
+arrives 1.25 ns or more after it with the exposure open, and between the two either
+can happen. At a lane's own ports the exposure opens one cycle after the edge at
+which the lane samples ``band_start``. There a word whose high half arrives 3.4 ns
+or more before that edge is handled with the exposure closed, and one that arrives
+2.4 ns or less before it with the exposure open. All these times are measured at
+the level's own pins, from the ``core_clk`` edge at the ``core_clk`` pin (not at the
+port registers) to the ``rx_clk`` rising edge that samples the high half, with
+``rx_clk`` at 800 MHz. A slower ``rx_clk`` moves all of them earlier by as much as
+its period exceeds 1.25 ns. The TPF integration notes (Band sequencing) derive the
+figures.
 
 At a lane, ``band_start`` sets every pixel fresh, discards any pending timestamps,
 clears the pixel counts and opens the exposure. ``band_done`` falls in the cycle
@@ -317,8 +333,9 @@ delay the frame flag and data by one cycle, so ``ring_out`` repeats ``ring_in``
 10 ring cycles later. Each node passes every frame on. A read addressed to a node
 leaves with B2 and B3 replaced by the register's value, and a write addressed to it
 updates the register and passes on unchanged, so the echo on ``ring_out`` confirms
-that the frame went round. A node acts on a frame at its fourth byte only, and a
-run of fewer than four cycles with the flag at 1 is passed on and ignored. Frames
+that the frame went round. A node acts on a frame at its fourth byte only. A run
+of fewer than four cycles with the flag at 1 is passed on, with its third byte
+replaced when it is a read addressed to the node, and no node acts on it. Frames
 to nodes 9 to 15 pass unchanged.
 
 A read of an address that a node does not have returns 0, as does a read of a
@@ -352,7 +369,7 @@ stop at 0xFFFF.
 
    "0x00", "``LANE_ID``", "RO", "", "{13'b0, ``lane_id``}"
    "0x01", "``WINDOW``", "RW", "32", "W, the box filter width in 62.5 ps steps. The core copy keeps its value through a ring reset, and reads return it."
-   "0x02", "``CONTROL``", "WO", "", "a write with bit 0 set closes the exposure as a marker would (a flush for a lost marker). A write with bit 0 clear, or while the exposure is closed, does nothing."
+   "0x02", "``CONTROL``", "WO", "", "a write with bit 0 set closes the exposure as a marker would (a flush for a lost marker). A write with bit 0 clear, or while the exposure is closed, does nothing. The write acts on the exposure as it is when the write takes effect in the core (see `Timing of reads and writes`_)."
    "0x03", "``STATUS``", "RO", "", "bit 0 exposure open, bit 1 read-out active, bit 2 ``band_done``, bit 3 an rx reset event in this band (cleared by ``band_start``), bit 4 ``ring_overrun``, sticky until core reset"
    "0x04", "``ACCEPTED_LO``", "RO", "0", "accepted timestamps, bits 15:0"
    "0x05", "``ACCEPTED_HI``", "RO", "0", "accepted timestamps, bits 31:16"
@@ -375,7 +392,7 @@ Node 8.
 
    "0x00", "``TOP_ID``", "RO", "", "0x5450"
    "0x01", "``SCALE``", "RW", "0x0100", "range scale, unsigned 8.8 fixed point. The core copy keeps its value through a ring reset, and reads return it."
-   "0x02", "``CAL_ADDR``", "WO", "", "writing A from 0 to 1199 commits ``CAL_DATA`` 0 to 15 as calibration word A. A of 1200 or more is ignored."
+   "0x02", "``CAL_ADDR``", "WO", "", "writing A from 0 to 1199 commits ``CAL_DATA`` 0 to 15 as calibration word A. A of 1200 or more is ignored. A commit leaves ``CAL_DATA`` as it is."
    "0x03", "``STATUS``", "RO", "", "bit 0 ``band_ready``, bits 2:1 state of half 0, bits 4:3 state of half 1 (0 free, 1 filling, 2 full, 3 streaming), bit 5 ``ring_overrun``, sticky until a core reset or a ring reset"
    "0x04", "``BANDS``", "RO", "0", "bands fully streamed since core reset, wrapping at 16 bits"
    "0x10 to 0x1F", "``CAL_DATA[k]``", "WO", "0", "offset k of the staged calibration word. Ring domain, cleared by ring reset, and reads 0."
@@ -406,7 +423,7 @@ other domains' ports working, and the lanes' links are independent of each other
    "``rx_data``, ``rx_valid`` (lane N)", "words are lost, uncounted, while ``rx_rst_n`` or ``core_rst_n`` is low", "a word whose high half arrives at one of the first two rising edges of ``rx_clk`` after both resets are high is either lost, uncounted, or accepted whole. From the third edge on, words are handled as in `Word handling`_."
    "``pix_valid`` (lane)", "0 in lane core reset", "0 until the next band's read-out"
    "``band_done`` (lane)", "1 in lane core reset", "1 until the next ``band_start``"
-   "``band_start`` (lane)", "ignored in lane core reset", "acted on, since ``band_done`` is 1"
+   "``band_start`` (lane)", "ignored in lane core reset", "ignored at the first two ``core_clk`` edges after ``core_rst_n`` rises, and either ignored or acted on at the third. From the fourth edge on it is acted on, since ``band_done`` is 1."
    "``pix_ready`` (top side)", "0 in top core reset", "1 while the relay has room"
    "``res_valid``", "0 in core reset", "0, since every half is free"
    "``band_ready``", "0 in core reset", "0 for at least two core cycles after ``core_rst_n`` rises, then as in `Band control`_"
