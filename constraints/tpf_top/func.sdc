@@ -81,27 +81,84 @@ foreach lane {0 1 2 3 4 5 6 7} {
     set_input_delay -clock lane${lane}_rx_clk 0 [get_ports lane${lane}_rx_rst_n]
 }
 
+# Pins of the exceptions below. A pattern that matches nothing stops the constraints, so that a renamed register
+# cannot quietly lose its exception and leave its crossing timed as an ordinary path between two clocks.
+proc exception_pins {patterns} {
+    set pins {}
+    foreach pattern $patterns {
+        set found [get_pins -quiet $pattern]
+        if {[llength $found] == 0} {
+            error "no pin matches $pattern"
+        }
+        lappend pins {*}$found
+    }
+    return $pins
+}
+
 # core_rst_n is asynchronous and each level releases it through its own synchronizer. It runs some 1.3 mm from
 # the southwest corner to lane 7, so it is bounded to two core periods, which keeps the levels' release within
-# a cycle or so of each other; removal needs no check.
-set_max_delay 1360 -ignore_clock_latency -from [get_ports core_rst_n]
+# a cycle or so of each other; removal needs no check. Its ends in ring_clk have an exception of their own.
+set core_reset_clocks [get_clocks {core_clk lane*_rx_clk}]
+set_max_delay 1360 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_clocks
 # Asynchronous, see above.
-set_false_path -hold -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_clocks
+
+# core_rst_n also has a reset synchronizer in ring_clk at the top, whose output clears the ring root's overrun
+# flag. It is released by ring_clk, so removal needs no check here either. It hangs on the same reset tree and
+# takes its bound.
+set ring_core_reset_ends [exception_pins {u_core_reset_ring_sync/stage*/RESET*}]
+set_max_delay 1360 -ignore_clock_latency -from [get_ports core_rst_n] -to $ring_core_reset_ends
+# Asynchronous, see above.
+set_false_path -hold -from [get_ports core_rst_n] -to $ring_core_reset_ends
 
 # Each link reset is asynchronous and synchronized inside its lane. Bound it to one rx_clk period.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports lane*_rx_rst_n]
 # Asynchronous, see above.
 set_false_path -hold -from [get_ports lane*_rx_rst_n]
 
-# Ring writes reach the core registers through a toggle handshake whose request passes a two-flop
-# synchronizer while the data is held. The held data must settle within one core period of the request.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Ring root, ring_clk to core_clk
+# The write request is a four-phase level and the snapshot request a toggle, and each enters a two-flop
+# synchronizer on the core side, so hold is not checked. A bound of one core period keeps each hop at two or three
+# core cycles, a small part of the ring cycles that the legal frame spacing leaves a transfer.
+set ring_requests [exception_pins {u_ring_node.write_request*/CLK u_ring_node.snapshot_request*/CLK}]
+set core_request_stages [exception_pins {u_ring_bridge.u_sync/stage1*/D}]
+set_max_delay 680 -ignore_clock_latency -from $ring_requests -to $core_request_stages
+# Synchronizer inputs, see above.
+set_false_path -hold -from $ring_requests -to $core_request_stages
+
+# A write's kind, value and staged calibration words are launched with its request and held until its
+# acknowledge has come back. The core side loads them two core cycles after the request's first stage at the
+# earliest, so one core period lets them settle with a cycle to spare. They never change while the core side can
+# load them, so hold is not checked.
+set ring_held [exception_pins {u_ring_node.write_kind*/CLK u_ring_node.write_value*/CLK
+    u_ring_node.g_data*offset*/CLK}]
+set core_loads [exception_pins {u_ring_bridge.scale*/D u_ring_bridge.commit$*/D u_ring_bridge.commit_address*/D
+    u_ring_bridge.commit_data*/D u_ring_bridge.u_commit_gate/u_icg/ENA}]
+set_max_delay 680 -ignore_clock_latency -from $ring_held -to $core_loads
 # Held data, see above.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# The snapshot of core status travels back the same way and is held while the acknowledge is synchronized.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $ring_held -to $core_loads
+
+# Ring root, core_clk to ring_clk
+# The write acknowledge is a four-phase level and the snapshot acknowledge a toggle, each into a two-flop
+# synchronizer on the ring side, with the same bound as the requests and no hold check.
+set core_acknowledges [exception_pins {u_ring_bridge.write_acknowledge*/CLK
+    u_ring_bridge.snapshot_acknowledge*/CLK}]
+set ring_acknowledge_stages [exception_pins {u_ring_node.u_sync/stage1*/D}]
+set_max_delay 680 -ignore_clock_latency -from $core_acknowledges -to $ring_acknowledge_stages
+# Synchronizer inputs, see above.
+set_false_path -hold -from $core_acknowledges -to $ring_acknowledge_stages
+
+# The status snapshot is launched with its acknowledge and held until the next request. The ring side loads its
+# shadow only once that acknowledge has passed the synchronizer, two ring cycles later, so one core period is
+# ample and hold is not checked.
+set core_snapshot [exception_pins {u_ring_bridge.snapshot_data*/CLK}]
+set ring_shadow [exception_pins {u_ring_node.shadow*/D}]
+set_max_delay 680 -ignore_clock_latency -from $core_snapshot -to $ring_shadow
 # Held data, see above.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from $core_snapshot -to $ring_shadow
+
+# Scan lockup latches
+source constraints/tpf_top/lockups.sdc
 
 # Scan outputs
 # scan_out follows the last flop of each chain and is read by the tester only in shift, where it has its 4.5 ns

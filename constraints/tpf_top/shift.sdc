@@ -67,6 +67,6 @@ set commit_inputs [get_pins {u_ring_bridge.commit_data*/D u_ring_bridge.commit_a
 set_false_path -hold -from $held_writes -to $commit_inputs
 
 # Synchronizer first stages between the ring root and the core side: the same holds for their D pins in shift.
-set handshake_sources [get_pins {u_ring_node.snapshot_request*/CLK u_ring_node.write_request*/CLK u_ring_bridge.snapshot_acknowledge*/CLK u_ring_bridge.write_acknowledge*/CLK u_core_reset_sync/stage2_n*/CLK}]
+set handshake_sources [get_pins {u_ring_node.snapshot_request*/CLK u_ring_node.write_request*/CLK u_ring_bridge.snapshot_acknowledge*/CLK u_ring_bridge.write_acknowledge*/CLK}]
 set handshake_inputs [get_pins {u_ring_bridge.u_sync/stage1*/D u_ring_node.u_sync/stage1*/D}]
 set_false_path -hold -from $handshake_sources -to $handshake_inputs
