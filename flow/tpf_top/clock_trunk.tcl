@@ -1,6 +1,7 @@
 # core_clk trunk and H-tree to the lanes, placed by hand ahead of the tree builder
 
 global tpf_sram_clock_pins
+source $::env(FLOW_COMMON)/stage_setup.tcl
 source $::env(TOP_FLOW_DIR)/place_util.tcl
 set trunk_cell BUFx16f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL

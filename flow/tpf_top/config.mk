@@ -10,6 +10,8 @@ export DESIGN_NICKNAME = tpf_top
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.v $(PROJECT_ROOT)/rtl/top/*.v))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/tpf_top/func.sdc
 export TPF_SDC = $(SDC_FILE)
+# The lockup latches' exceptions, which the floorplan's copy of the constraints predates, for each stage
+export LOCKUP_SDC = $(PROJECT_ROOT)/constraints/tpf_top/lockups.sdc
 
 # Wrappers that stay modules, so that constraints and the scan script find their registers
 export SYNTH_KEEP_MODULES = tpf_sram_256x256 tpf_sram_256x128 tpf_clock_gate tpf_clock_mux tpf_sync2 tpf_reset_sync

@@ -84,11 +84,13 @@ if {[llength $::pads]} {
     set_dont_touch [get_cells $::pads]
 }
 
-# Lane taps by position
+# Lane taps by position, with the depth of each one's register tree: the mean arrival at its registers less the
+# arrival at its own output
 set lane_taps {}
 foreach tap $core_taps {
     if {[string match clk_tap_* [$tap getName]]} {
-        lappend lane_taps [list [lindex [pin_centre [$tap findITerm Y]] 0] $tap]
+        set depth [expr {[mean_arrival $tap] - [get_property [sta::db_to_sta_pin [$tap findITerm Y]] arrival_max_rise]}]
+        lappend lane_taps [list [lindex [pin_centre [$tap findITerm Y]] 0] $tap $depth]
     }
 }
 
@@ -96,18 +98,26 @@ foreach tap $core_taps {
 # see the clock ahead of the registers under that tap, which leaves their read paths more time and takes part of
 # the 50 ps hold that the SRAM inputs ask for. With one buffer the earliest SRAM saw the clock 123 ps before the
 # latest lane SRAM (top-r33), over the block's skew of 120 ps, so a small pad goes ahead of each SRAM's buffer.
+# The pad, the buffer and the wire to the SRAM take about 60 ps, so the SRAM is only ahead under a tap whose tree is
+# deeper than that. A tap with few registers has a shallow tree and its balance pads stand ahead of it: an SRAM on
+# such a tap saw the clock 30 ps after the tap's registers and 75 ps after the other SRAMs, and its inputs took
+# 585 hold buffers (top-r47). An SRAM therefore takes the nearest tap whose tree is at least sram_tap_depth deep.
+set sram_tap_depth 90.0
 set index 0
 foreach entry $::tpf_sram_clock_pins {
     lassign $entry inst_name pin_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
     set x [lindex [pin_centre $iterm] 0]
-    set best ""
-    foreach tap $lane_taps {
-        if {$best eq "" || abs([lindex $tap 0] - $x) < abs([lindex $best 0] - $x)} {
+    set by_distance [lsort -real -index 0 [lmap tap $lane_taps { list [expr {abs([lindex $tap 0] - $x)}] {*}$tap }]]
+    set best [lindex $by_distance 0]
+    foreach tap $by_distance {
+        if {[lindex $tap 3] >= $sram_tap_depth} {
             set best $tap
+            break
         }
     }
-    set tap [lindex $best 1]
+    puts "SRAM $inst_name on [[lindex $best 2] getName], tree depth [format %.1f [lindex $best 3]] ps"
+    set tap [lindex $best 2]
     set tap_net [[$tap findITerm Y] getNet]
     set sram_pad [odb::dbInst_create $block [[ord::get_db] findMaster $::pad_cell] clk_sram_pad_$index]
     set pad_net [odb::dbNet_create $block clk_sram_feed_$index]
