@@ -63,7 +63,8 @@ foreach corner {slow fast} {
         fail "no hold slack in $path"
     }
     puts [format "%-8s %12.1f %22.1f %12.1f" $corner $setup $flop_setup $hold]
-    if {($setup < 0 || $hold < 0) && ![is_listed $level:slack]} {
+    # The flow's own report may miss where sign-off's slack group passes: its row then names this check
+    if {($setup < 0 || $hold < 0) && ![is_listed $level:slack] && ![is_listed flow_end_$level]} {
         lappend failures "negative slack at the $corner corner ($setup setup, $hold hold) is not pending"
     }
 }
