@@ -78,6 +78,14 @@ top-s8      tpf_top   ECO          (working)   +5.2          n/r      +2.6     n
 top-s9      tpf_top   ECO          (working)   +5.8          n/r      +5.2     n/r      0         n/r
 top-r44     tpf_top   ECO          (working)   +2.9          0        +6.0     n/r      0         n/r
 top-r45     tpf_top   ECO          44faf0c     +6.3          0        +6.3     1 edge   0         175,511 (58%)
+lane-r12    tpf_lane  ECO          (working)   -20.8         -818.0   +9.5     n/r      0         n/r
+lane-r13    tpf_lane  ECO          (working)   -15.9         -64.2    +10.2    n/r      0         n/r
+lane-r14    tpf_lane  ECO          c4dd32a     0.0 [+12.3]   0        +10.4    n/r      0         n/r
+top-r46     tpf_top   ECO          (working)   -78.9         -2234.8  -124.9   n/r      n/r       n/r
+top-r47     tpf_top   ECO          (working)   -10.6         -41.3    n/r      n/r      n/r       n/r
+top-s10     tpf_top   ECO          (working)   +2.9          0        +7.1     n/r      n/r       n/r
+top-s11     tpf_top   ECO          (working)   -24.1         n/r      +6.6     n/r      n/r       n/r
+top-r48     tpf_top   ECO          c4dd32a     -1.0          -1.6     +7.0     n/r      0         n/r
 =========== ========= ============ =========== ============= ======== ======== ======== ========= ==================
 
 Routed rows come from the flow's final report at SS (setup) and FF (hold), with the extracted parasitics of the
@@ -98,7 +106,11 @@ and top-s9 were not given the routed clock check.
 ``signoff.csv`` is written by ``signoff run --record``, last by the release run of release 1.4, for tpf_lane from
 run lane-r11 and for tpf_top from run top-r45, and holds the figures that later runs are compared with.
 
+Rows lane-r12 to top-r48 are this round's: the lane with its queue waits bounded (``queue_waits.rst``), and the
+top with its ring reset synchronizer and named ring/core exceptions (``top_ring_exceptions.rst``). top-s10 and
+top-s11 were scratch tops, and top-r49, two trials of a third ECO pass on top-r48, changed nothing.
+
 Records: ``lane_place.rst``, ``first_full_pass.rst``, ``lane_boundary_fence.rst``, ``top_floorplan.rst``,
 ``top_output_queue.rst``, ``top_clock_rule.rst``, ``top_clock_spacing.rst``, ``top_port_timing.rst``,
 ``capture_and_insertion.rst``, ``top_lane_pins.rst``, ``eco_range_rounding.rst``, ``spare_cells.rst``,
-``top_tree_clearance.rst``.
+``top_tree_clearance.rst``, ``queue_waits.rst``, ``top_ring_exceptions.rst``.
