@@ -787,9 +787,15 @@ The testbench's sustained workload drives all eight links at 800 M words/s and
 prints two figures. ``FIGURE batch_cycles`` is the longest engine occupancy of a
 16-timestamp job over all lanes, read from ``BATCH_MAX``, and must be at most 56.
 ``FIGURE dropped`` is the number of photon timestamps sent inside exposures to valid
-pixels that no queue accepted, and must be 0. The top's bench fails the run if any
-timestamp is dropped. Both benches pass every run on the RTL with the pipelined
-refine unit.
+pixels that no queue accepted, and must be 0. The workload and one-bank runs fail if
+a timestamp is dropped, and every run that reads the counters fails on a
+``BATCH_MAX`` over 56. Two more top runs test the bound:
+``bank_burst`` sends every link's words at the full rate to the 27 pixels of one
+bank, and ``round_orders`` runs the sustained workload with its rounds in three
+random orders. The lane's ``burst`` run ends with three one-bank bands, and the
+project's check ``check-engines`` runs the lane bench at ``ENGINES`` = 4 on one-bank
+traffic and on six orders of the workload. All of them pass, and each run that prints
+``FIGURE batch_cycles`` reads 54.
 
 
 Sizes and margins
