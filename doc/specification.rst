@@ -681,26 +681,26 @@ picoseconds of their 420 ps budget.
    "pitch set", "23.4 x 22.5 um", "40 x 36 um"
    "tiles", "6 x 6 of 23.36 x 22.50 um", "31 x 7 of 39.55 x 35.49 um"
    "logic cells a tile needs", "50", "60"
-   "groups", "34", "32"
-   "spare cells", "680", "640"
-   "share of the level's cells", "1.4%", "2.1%"
+   "groups", "35", "37"
+   "spare cells", "700", "740"
+   "share of the level's cells", "1.4%", "2.3%"
    "greatest distance to a complete group", "30 um", "240 um"
 
-In the lane every tile holds logic except two that the SRAMs fill (queue SRAM 2's
-and the south-east corner's), so 34 groups stand on an even grid. A logic cell in
+In the lane every tile holds enough logic for a group except one that an SRAM
+fills, so 35 groups stand on an even grid. A logic cell in
 a tile with a group lies within half a tile of the tile's centre in each
 direction, 11.7 + 11.25 = 23 um, and a group spans up to about 6.5 x 1.4 um, so
 every cell of the group lies within about 30 um of Manhattan distance. The final
-layout of lane-r11 gives 26.0 um, at a cell on the east edge beside list SRAM 1.
+layout of lane-r14 gives 25.8 um, at a cell on the east edge beside list SRAM 1.
 
 In the top the groups stand along the lanes' south edges, round the SRAMs and in
-the result logic, where 32 tiles hold 60 cells or more. Within such a tile the
+the result logic, where 37 tiles hold 60 cells or more. Within such a tile the
 same reasoning gives 19.8 + 17.7 = 37.5 um, and with a group spread by
 legalization over up to 10 x 3.5 um, about 51 um. The top's other logic is sparse
 (the relay ends, the channels and the link buffers in the rows above the lanes),
 and its tiles get no group. The farthest cells are the link buffers at the north
 east corner of the core, about 100 um east and 140 um north of the last group, so
-the greatest distance is set at 240 um. The final layout of top-r45 gives 233.1 um.
+the greatest distance is set at 240 um. The final layout of top-r48 gives 232.7 um.
 The project's spare check verifies the count by kind and level, the ties, the open
 outputs, the flops' pins, dont_touch and the greatest distance on both final
 layouts.

@@ -97,8 +97,8 @@ check-slvt-top:
 
 # Spare groups of each routed level, and the greatest distance in um from a logic cell to its nearest group, as
 # the specification gives them (Spare cells)
-SPARE_GROUPS_LANE ?= 34
-SPARE_GROUPS_TOP ?= 32
+SPARE_GROUPS_LANE ?= 35
+SPARE_GROUPS_TOP ?= 37
 SPARE_DISTANCE_LANE ?= 30
 SPARE_DISTANCE_TOP ?= 240
 
