@@ -110,58 +110,57 @@ sensor sequencer is:
 
 The range below is that of every register of the top's own logic, which holds the
 port registers, measured without derates by the flat timing of the routed top with
-its lanes (runs top-r45 and lane-r11, ``make -f scripts/flat_timing.mk flat-timing``).
+its lanes (runs top-r48 and lane-r14, ``make -f scripts/flat_timing.mk flat-timing``).
 The port registers themselves sit in a fence at the south edge and lie inside it.
 
 .. csv-table::
    :header: "Corner", "Minimum (ps)", "Maximum (ps)", "Mean, port budgets (ps)"
 
-   "SS, 0.63 V, 100 C", "581.3", "616.3", "601.0"
-   "FF, 0.77 V", "418.2", "439.0", "429.2"
+   "SS, 0.63 V, 100 C", "581.9", "612.0", "600.1"
+   "FF, 0.77 V", "406.6", "441.5", "429.7"
 
 The mean is that of the top's 3,912 registers on ``core_clk`` (its nine SRAMs among
 them), the set from which the block's own sign-off picks its port reference one corner
 at a time. It was read without derates on the same layout, flat, by
-``scripts/htree_arrivals.tcl``. In the block's sign-off of top-r45 the input port
-paths keep at least 6.7 ps of hold at FF (``res_ready``), 13.3 ps of hold in shift
-and 9.0 ps of setup at SS (``band_start``), and the output paths at least 133.5 ps
-of setup at SS and 66.4 ps of hold at FF. The mean is 25.6 ps later at SS and 16.1 ps
-later at FF than in release 1.3 (575.4 and 413.1 ps), and the chip's clock to these
-paths must move with it. A chip clock that arrives off the mean is
+``scripts/htree_arrivals.tcl``. In the block's sign-off of top-r48 the input port
+paths keep at least 9.9 ps of hold at FF (``res_ready``) and 11.5 ps of hold in shift,
+and every port path passes setup at SS, where the block's worst setup is 1.5 ps inside
+the top. The project's flat timing of the same layout reads ``res_ready`` to the band
+buffer 0.9 ps short at SS, which is open. A chip clock that arrives off the mean is
 taken from the chip's own share.
 
-``core_clk`` reaches every flop of the block between 581.1 and 616.3 ps after the pin
-at SS and between 418.2 and 442.9 ps at FF, with 35.3 and 24.7 ps of skew, within the
+``core_clk`` reaches every flop of the block between 581.4 and 612.0 ps after the pin
+at SS and between 406.6 and 448.5 ps at FF, with 30.6 and 41.9 ps of skew, within the
 specification's cap of 650 ps and skew of 120 ps. With the SRAM clock pins, whose
-models are estimates, the latest sink is at 617.3 ps at SS and the skew is 94.8 ps.
-The lanes' ``core_clk`` pins see the clock 410.7 to 414.9 ps after the block's pin at
-SS and 312.5 to 316.6 ps at FF, within the budget of 420 ps at SS for the top's part
-of the tree.
+models are estimates, the routed clock check reads the latest sink at 612.3 ps at SS
+and the skew at 70.1 ps. The lanes' ``core_clk`` pins see the clock 412.5 to 419.6 ps
+after the block's pin at SS and 314.5 to 321.7 ps at FF, within the budget of 420 ps
+at SS for the top's part of the tree.
 
 Link capture
 ------------
 
 Each lane captures its link in 26 flops at the ``rx_`` pins. The table gives, for
 every lane, the latest ``rx_clk`` arrival at those flops, the worst capture setup and
-hold slack, and the data-to-clock skew, from the same flat timing run (top-r45 with
-lane-r11). The limits are 380 ps of insertion and 40 ps of skew. The skew here is
+hold slack, and the data-to-clock skew, from the same flat timing run (top-r48 with
+lane-r14). The limits are 380 ps of insertion and 40 ps of skew. The skew here is
 the larger of the spreads of the late and of the early data-to-clock offsets. The
 project's routed clock check takes the latest late offset less the earliest early
-one, which also counts the data path's rise and fall difference, and reads 29.4 to
-30.5 ps at SS and 10.7 to 11.2 ps at FF (top-r45 with lane-r11).
+one, which also counts the data path's rise and fall difference, and reads 28.9 to
+30.6 ps at SS and 12.2 to 12.5 ps at FF (top-r48 with lane-r14).
 
 .. csv-table::
    :header: "Lane", "Insertion SS", "Insertion FF", "Setup SS", "Setup FF", "Hold SS", "Hold FF", "Skew SS", "Skew FF"
    :widths: 10, 10, 10, 10, 10, 10, 10, 10, 10
 
-   "0", "179.9", "113.2", "187.7", "209.1", "122.0", "149.8", "15.6", "5.0"
-   "1", "180.0", "113.3", "187.8", "209.2", "122.0", "149.7", "16.1", "5.4"
-   "2", "179.8", "113.2", "187.7", "209.1", "121.8", "149.7", "15.8", "5.1"
-   "3", "183.6", "115.0", "188.9", "209.9", "119.5", "148.3", "15.4", "5.1"
-   "4", "183.5", "114.9", "188.9", "209.9", "119.5", "148.3", "15.4", "5.1"
-   "5", "183.6", "115.0", "188.9", "209.9", "119.5", "148.3", "15.4", "5.1"
-   "6", "183.6", "115.0", "189.0", "209.9", "119.5", "148.3", "15.4", "5.1"
-   "7", "183.7", "115.1", "189.0", "210.0", "119.4", "148.2", "15.4", "5.1"
+   "0", "137.7", "86.0", "149.4", "181.6", "166.1", "181.1", "13.0", "7.8"
+   "1", "137.7", "86.0", "149.4", "181.6", "166.2", "181.1", "13.0", "7.9"
+   "2", "137.5", "85.9", "149.2", "181.5", "166.3", "181.2", "13.0", "7.8"
+   "3", "146.3", "89.5", "151.3", "182.8", "161.3", "178.8", "13.8", "7.7"
+   "4", "146.4", "89.5", "151.4", "182.8", "161.3", "178.8", "13.8", "7.6"
+   "5", "146.4", "89.5", "151.4", "182.8", "161.2", "178.8", "13.8", "7.7"
+   "6", "146.5", "89.5", "151.4", "182.8", "161.2", "178.8", "13.7", "7.7"
+   "7", "146.7", "89.6", "151.6", "182.9", "161.0", "178.7", "13.7", "7.7"
 
 All figures are in ps. The timing views of the block rest on the abstract SRAM
 models, so every timing figure that passes through an SRAM is an estimate.
@@ -181,11 +180,11 @@ supply pins, with every lane's own sign-off power drawn at those pins. The drop 
 the package and bumps is the chip's.
 
 The supply pins are ``VDD`` and ``VSS`` on M9 at the top (49 straps each in the
-LEF) and on M6 at each lane. Power at TT on the sustained workload is 52.23 mW a lane
-(lane-r11) and 494.8 mW for the block (top-r45), in the block's own sign-off runs,
+LEF) and on M6 at each lane. Power at TT on the sustained workload is 52.73 mW a lane
+(lane-r14) and 498.9 mW for the block (top-r48), in the block's own sign-off runs,
 with the 57 SRAMs counted at what their Liberty states, so both are estimates. Of
-the 3% of static drop, each lane uses 0.45% on ``VDD`` and 0.67% on ``VSS`` of its
-1.0%, and the top 1.23% on ``VDD`` and 1.26% on ``VSS`` of its 2.0%, which leaves the chip's package and bumps
+the 3% of static drop, each lane uses 0.34% on ``VDD`` and 0.34% on ``VSS`` of its
+1.0%, and the top 1.24% on ``VDD`` and 1.28% on ``VSS`` of its 2.0%, which leaves the chip's package and bumps
 the rest.
 
 
@@ -233,12 +232,12 @@ sets ``band_start`` for one ``core_clk`` cycle with ``band_index`` (0 to 29). Th
 exposures of all lanes open six core cycles after the edge at which ``band_start`` is
 taken, in the same cycle. The TDC die then sends the band's photons on each link and
 ends each lane's exposure with a marker word. A word whose high half reaches the
-``rx_`` pins 1.25 ns or more after that edge meets the open exposure (TPF interface
+``rx_`` pins 1.3 ns or more after that edge meets the open exposure (TPF interface
 specification, Band control). Photons sent after the marker are dropped and counted,
 and so can be photons sent earlier than that. A marker sent earlier can be ignored,
 which leaves the lane's exposure open until a flush through ``CONTROL``.
 
-The 1.25 ns is derived from the registers on both paths and from the clocks'
+The 1.3 ns is derived from the registers on both paths and from the clocks'
 insertion. On its way to a lane's exposure flag, ``band_start`` passes six registers
 (the top's take register, its send register, three start stages and the lane's
 input register), so the flag rises at the sixth edge after the edge E at which
@@ -253,23 +252,23 @@ or later, and the closed one if it catches it at E + 3 or earlier. With ideal cl
 the cut lies between 2 x 0.680 - 1.25 = 0.11 ns and 3 x 0.680 - 1.25 = 0.79 ns
 after E.
 
-In the layout, ``core_clk`` reaches the lanes' flops 581.1 to 599.5 ps after its pin
-at SS and 425.6 to 442.9 ps at FF, and ``rx_clk`` reaches the capture flops 179.8 to
-183.7 ps and 113.2 to 115.1 ps after its pin (flat timing of top-r45 with lane-r11).
+In the layout, ``core_clk`` reaches the lanes' flops 581.4 to 607.0 ps after its pin
+at SS and 426.5 to 448.5 ps at FF, and ``rx_clk`` reaches the capture flops 137.5 to
+146.7 ps and 85.9 to 89.6 ps after its pin (flat timing of top-r48 with lane-r14).
 We take the capture flops' figure for the write pointer, which sits on the same
-tree. Counted at the pins, the cut then lies between 0.11 + 0.581 - 0.184 = 0.51 ns
-and 0.79 + 0.600 - 0.180 = 1.21 ns after E at SS, and between 0.42 and 1.12 ns at
-FF. The interface specification rounds these outward to 0 and 1.25 ns, which also
+tree. Counted at the pins, the cut then lies between 0.11 + 0.581 - 0.147 = 0.54 ns
+and 0.79 + 0.607 - 0.138 = 1.26 ns after E at SS, and between 0.45 and 1.15 ns at
+FF. The interface specification rounds these outward to 0 and 1.3 ns, which also
 covers the synchronizer's setup and hold window. Note that E is counted at the
 ``core_clk`` pin, and the sequencer's registers see it about one mean insertion
 later (see `Port budgets`_).
 
 At a lane's own ports the lane samples ``band_start`` at E + 5, so with ideal clocks
 the cut lies between 3 x 0.680 + 1.25 = 3.29 ns and 2 x 0.680 + 1.25 = 2.61 ns
-before that edge. The lane's ``core_clk`` tree adds 170.3 to 184.6 ps at SS and
-113.1 to 126.3 ps at FF from its pin. The run gives no ``rx_clk`` insertion from the
+before that edge. The lane's ``core_clk`` tree adds 168.9 to 187.4 ps at SS and
+112.0 to 126.8 ps at FF from its pin. The run gives no ``rx_clk`` insertion from the
 lane's own pin, so it is taken as anything from 0 to the top's figure. The cut then
-lies between 3.30 and 2.43 ns before the lane's edge at SS and between 3.29 and
+lies between 3.27 and 2.42 ns before the lane's edge at SS and between 3.27 and
 2.48 ns at FF, which the interface specification gives as 3.4 and 2.4 ns.
 
 The band's 640 zones leave on ``res_`` in raster order once all of them have reached
@@ -316,9 +315,9 @@ The block has 36 scan chains, four per lane and four in the top, on
 [35:32] to the top. In shift, ``scan_mode`` and ``scan_en`` are 1 and ``scan_clk``
 runs at up to 100 MHz. For capture, ``scan_en`` is 0 with ``scan_mode`` still 1.
 ``scan_en`` is also the test enable of every clock gate. The tester holds every
-reset inactive (high) during scan. Each lane's four chains hold 2,668 flops each
-(10,672 in all), the top's chains 32 to 34 hold 1,065 flops each and chain 35 holds
-1,064, with lockup latches where a chain changes clock (runs lane-r11 and top-r45,
+reset inactive (high) during scan. Each lane's four chains hold 2,734 or 2,735 flops
+(10,939 in all), the top's chains 32 to 34 hold 1,065 flops each and chain 35 holds
+1,062, with lockup latches where a chain changes clock (runs lane-r14 and top-r48,
 ``make -f scripts/checks.mk check-scan-lane check-scan-top``). The exact order comes
 with the netlist. The spare flops described below are in no chain.
 
@@ -327,7 +326,7 @@ Spare cells
 ===========
 
 From release 1.4 both levels carry groups of spare cells for fixes in the metal
-layers alone: 34 groups in each lane and 32 in the top, 20 cells a group (an
+layers alone: 35 groups in each lane and 37 in the top, 20 cells a group (an
 inverter, a buffer, NAND2, NOR2, AO21, OA21, XOR2 and XNOR2 in LVT and again in
 SLVT, two ``SDFHx1`` scan flops, and a tie-low and a tie-high cell of the group's
 own). Every input is tied to the group's tie cells and every output is open. In a
@@ -350,22 +349,21 @@ the RTL must allow registers that nothing reads.
 Status
 ======
 
-Release 1.4 is commit 1ede44c. One ``make signoff`` of a clean checkout of it, with
-the locked limits beside it, gives SIGNOFF PASS at the lane (lane-r11) and at the
-top (top-r45), and every one of the project's own checks passes, the spare check
-and the routed clock check included. The block is signed off as a whole. ``core_clk``
-reaches the latest flop 616.3 ps after the pin at SS against a cap of 650 ps, the
-lanes' pins 410.7 to 414.9 ps after it against the top's budget of 420 ps, and every
-port path keeps 5 ps or more in the block's sign-off. The chip's clock to the
+Release 1.5 is commit 8dab994. Whole sign-off runs of the lane (lane-r14) and of the
+top (top-r48), built from a clean checkout with the locked limits beside them, give
+SIGNOFF PASS at both levels. The project's own checks pass, the routed clock check
+among them, except flat timing, which reads ``res_ready`` to the band buffer 0.9 ps
+short of setup at SS (``signoff/pending``). ``core_clk`` reaches the latest flop
+612.0 ps after the pin at SS against a cap of 650 ps, and the lanes' pins 412.5 to
+419.6 ps after it against the top's budget of 420 ps. The chip's clock to the
 formatter and sequencer must come within the port registers' range above. Every
 timing figure through an SRAM, and the power, rests on the kit's abstract SRAM
 models and is an estimate.
 
-Release 1.4 is a new base-layer revision of release 1.3. The ports, registers and
-formats are those of release 1.3, with the range on ``res_data`` rounded to nearest
-with halves up, now from the RTL. The block carries spare cells (see above), and the
-port registers' mean ``core_clk`` insertion has moved (see Port budgets). The hand-off
-views are written from the base layouts of both levels.
+Release 1.5 is a new base-layer revision of release 1.4 with the same ports, registers
+and formats. A job of 16 timestamps now occupies its engine for 54 cycles whatever the
+traffic, and any core reset clears the top's ``ring_overrun``. The hand-off views are
+written from the base layouts of both levels.
 
 
 Hand-off views

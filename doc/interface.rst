@@ -170,7 +170,7 @@ band, with ``band_index`` latched, and reaches every lane as a one-cycle
 Every lane's exposure opens six core cycles after the ``core_clk`` edge at which
 ``band_start`` is taken. A word whose high half reaches the ``rx_`` pins before that
 edge is handled with the exposure closed (see `Word handling`_), one whose high half
-arrives 1.25 ns or more after it with the exposure open, and between the two either
+arrives 1.3 ns or more after it with the exposure open, and between the two either
 can happen. At a lane's own ports the exposure opens one cycle after the edge at
 which the lane samples ``band_start``. There a word whose high half arrives 3.4 ns
 or more before that edge is handled with the exposure closed, and one that arrives

@@ -103,8 +103,8 @@ RTL, its spare groups and, from top-r44, the clearance beside the H-tree (``spar
 ``top_tree_clearance.rst``). top-s7 to top-s9 were scratch runs of the top from top-r42's placement, and top-r43
 and top-s9 were not given the routed clock check.
 
-``signoff.csv`` is written by ``signoff run --record``, last by the release run of release 1.4, for tpf_lane from
-run lane-r11 and for tpf_top from run top-r45, and holds the figures that later runs are compared with.
+``signoff.csv`` is written by ``signoff run --record``, last by the release run of release 1.5, for tpf_lane from
+run lane-r14 and for tpf_top from run top-r48, and holds the figures that later runs are compared with.
 
 Rows lane-r12 to top-r48 are this round's: the lane with its queue waits bounded (``queue_waits.rst``), and the
 top with its ring reset synchronizer and named ring/core exceptions (``top_ring_exceptions.rst``). top-s10 and
@@ -113,4 +113,4 @@ top-s11 were scratch tops, and top-r49, two trials of a third ECO pass on top-r4
 Records: ``lane_place.rst``, ``first_full_pass.rst``, ``lane_boundary_fence.rst``, ``top_floorplan.rst``,
 ``top_output_queue.rst``, ``top_clock_rule.rst``, ``top_clock_spacing.rst``, ``top_port_timing.rst``,
 ``capture_and_insertion.rst``, ``top_lane_pins.rst``, ``eco_range_rounding.rst``, ``spare_cells.rst``,
-``top_tree_clearance.rst``, ``queue_waits.rst``, ``top_ring_exceptions.rst``.
+``top_tree_clearance.rst``, ``queue_waits.rst``, ``top_ring_exceptions.rst``, ``release_1.5.rst``.
