@@ -45,7 +45,8 @@ def main():
             driven = re.search(r"\.A\(([^()]+)\)", driver.group(3)).group(1).strip()
         else:
             sys.exit(f"change_one_gate: more than 16 buffers in front of {net.group(1).strip()}")
-        duals = {"NAND2": "NOR2", "NOR2": "NAND2", "AND2": "OR2", "OR2": "AND2"}
+        # An inverter becomes a buffer of the same drive, which flips the pin outright
+        duals = {"NAND2": "NOR2", "NOR2": "NAND2", "AND2": "OR2", "OR2": "AND2", "INV": "BUF"}
         kind = re.match(r"[A-Z]+\d*", driver.group(1)).group(0)
         if kind not in duals:
             sys.exit(f"change_one_gate: {driver.group(2)} is a {driver.group(1)}, which has no dual here")
