@@ -51,7 +51,7 @@ define eqcheck_bad
 endef
 
 eqcheck-bad-lane: eqcheck-lane
-	$(call eqcheck_bad,tpf_lane,--cell AND2x2_ASAP7_75t_L --into OR2x2_ASAP7_75t_L,)
+	$(call eqcheck_bad,tpf_lane,--driver-of 'u_list_port\.u_list_sram0/u_macro:ce_in',)
 
 eqcheck-bad-top: eqcheck-top
 	$(call eqcheck_bad,tpf_top,--driver-of 'u_band_buffer\.g_sram\[0\]\.u_sram/u_macro:ce_in',tpf_lane)
