@@ -138,7 +138,9 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/stage_setup.tcl
 # paths under 6 ps of hold at FF after it, as long as their setup at SS keeps 6 ps. Routing the new buffers took
 # up to 5.4 ps of that setup (top-r31), and a floor of 8 ps left hold at -0.1 ps (top-r32). Input port paths
 # under 6 ps of setup at SS then get SLVT twins for the LVT buffers of their hold chains, as long as their hold
-# at FF keeps 6 ps and the swap's cost.
+# at FF keeps 6 ps and the swap's cost. In the last pass, such paths also lose the hold buffers of their own
+# branch that the routed wires no longer need, and the registers that end any path under 6 ps of setup take
+# their SLVT twins, each while hold at FF keeps 6 ps and room for the change.
 export ECO_PRE_REPAIR_TCL = $(TOP_FLOW_DIR)/eco_pre_repair.tcl
 export ECO_POST_REPAIR_TCL = $(TOP_FLOW_DIR)/eco_post_repair.tcl
 export ECO_PORT_HOLD_MARGIN = 6
