@@ -1,6 +1,6 @@
-=====================================
+============================================
 ECOs that the current layout no longer needs
-=====================================
+============================================
 
 Nothing in this folder is part of the build or of CI: no make file includes it, and the sign-off command reads
 no configuration from it. The files are kept as they stood at the commit that ran them, and run only from a
