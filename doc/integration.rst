@@ -110,44 +110,45 @@ sensor sequencer is:
 
 The range below is that of every register of the top's own logic, which holds the
 port registers, measured without derates by the flat timing of the routed top with
-its lanes (runs top-r48 and lane-r14, ``make -f scripts/flat_timing.mk flat-timing``).
+its lanes (runs top-r50 and lane-r14, ``make -f scripts/flat_timing.mk flat-timing``).
 The port registers themselves sit in a fence at the south edge and lie inside it.
 
 .. csv-table::
    :header: "Corner", "Minimum (ps)", "Maximum (ps)", "Mean, port budgets (ps)"
 
-   "SS, 0.63 V, 100 C", "581.9", "612.0", "600.1"
-   "FF, 0.77 V", "406.6", "441.5", "429.7"
+   "SS, 0.63 V, 100 C", "581.9", "612.1", "600.1"
+   "FF, 0.77 V", "406.6", "441.6", "429.8"
 
 The mean is that of the top's 3,912 registers on ``core_clk`` (its nine SRAMs among
 them), the set from which the block's own sign-off picks its port reference one corner
 at a time. It was read without derates on the same layout, flat, by
-``scripts/htree_arrivals.tcl``. In the block's sign-off of top-r48 the input port
-paths keep at least 9.9 ps of hold at FF (``res_ready``) and 11.5 ps of hold in shift,
-and every port path passes setup at SS, where the block's worst setup is 1.5 ps inside
-the top. The project's flat timing of the same layout reads ``res_ready`` to the band
-buffer 0.9 ps short at SS, which is open. A chip clock that arrives off the mean is
+``scripts/htree_arrivals.tcl``. In the block's sign-off of top-r50 the input port
+paths keep at least 9.0 ps of hold at FF (``res_ready``) and 11.5 ps of hold in shift,
+and every port path passes setup at SS, where the block's worst setup is 3.1 ps inside
+the top. The project's flat timing of the same layout passes with 3.0 ps of setup at
+SS and 6.6 ps of hold at FF in ``func``. A chip clock that arrives off the mean is
 taken from the chip's own share.
 
-``core_clk`` reaches every flop of the block between 581.4 and 612.0 ps after the pin
+``core_clk`` reaches every flop of the block between 581.5 and 612.1 ps after the pin
 at SS and between 406.6 and 448.5 ps at FF, with 30.6 and 41.9 ps of skew, within the
 specification's cap of 650 ps and skew of 120 ps. With the SRAM clock pins, whose
-models are estimates, the routed clock check reads the latest sink at 612.3 ps at SS
-and the skew at 70.1 ps. The lanes' ``core_clk`` pins see the clock 412.5 to 419.6 ps
-after the block's pin at SS and 314.5 to 321.7 ps at FF, within the budget of 420 ps
-at SS for the top's part of the tree.
+models are estimates, the routed clock check reads the latest sink at 612.4 ps at SS
+and the skew at 70.1 ps. The lanes' ``core_clk`` pins see the clock 412.8 to 420.0 ps
+after the block's pin at SS and 314.7 to 321.8 ps at FF, within the budget of 420 ps
+at SS for the top's part of the tree, which the latest pin meets with under 0.05 ps to
+spare.
 
 Link capture
 ------------
 
 Each lane captures its link in 26 flops at the ``rx_`` pins. The table gives, for
 every lane, the latest ``rx_clk`` arrival at those flops, the worst capture setup and
-hold slack, and the data-to-clock skew, from the same flat timing run (top-r48 with
+hold slack, and the data-to-clock skew, from the same flat timing run (top-r50 with
 lane-r14). The limits are 380 ps of insertion and 40 ps of skew. The skew here is
 the larger of the spreads of the late and of the early data-to-clock offsets. The
 project's routed clock check takes the latest late offset less the earliest early
 one, which also counts the data path's rise and fall difference, and reads 28.9 to
-30.6 ps at SS and 12.2 to 12.5 ps at FF (top-r48 with lane-r14).
+30.6 ps at SS and 12.2 to 12.5 ps at FF (top-r50 with lane-r14).
 
 .. csv-table::
    :header: "Lane", "Insertion SS", "Insertion FF", "Setup SS", "Setup FF", "Hold SS", "Hold FF", "Skew SS", "Skew FF"
@@ -181,7 +182,7 @@ the package and bumps is the chip's.
 
 The supply pins are ``VDD`` and ``VSS`` on M9 at the top (49 straps each in the
 LEF) and on M6 at each lane. Power at TT on the sustained workload is 52.73 mW a lane
-(lane-r14) and 498.9 mW for the block (top-r48), in the block's own sign-off runs,
+(lane-r14) and 498.9 mW for the block (top-r50), in the block's own sign-off runs,
 with the 57 SRAMs counted at what their Liberty states, so both are estimates. Of
 the 3% of static drop, each lane uses 0.34% on ``VDD`` and 0.34% on ``VSS`` of its
 1.0%, and the top 1.24% on ``VDD`` and 1.28% on ``VSS`` of its 2.0%, which leaves the chip's package and bumps
@@ -252,9 +253,9 @@ or later, and the closed one if it catches it at E + 3 or earlier. With ideal cl
 the cut lies between 2 x 0.680 - 1.25 = 0.11 ns and 3 x 0.680 - 1.25 = 0.79 ns
 after E.
 
-In the layout, ``core_clk`` reaches the lanes' flops 581.4 to 607.0 ps after its pin
+In the layout, ``core_clk`` reaches the lanes' flops 581.5 to 607.1 ps after its pin
 at SS and 426.5 to 448.5 ps at FF, and ``rx_clk`` reaches the capture flops 137.5 to
-146.7 ps and 85.9 to 89.6 ps after its pin (flat timing of top-r48 with lane-r14).
+146.7 ps and 85.9 to 89.6 ps after its pin (flat timing of top-r50 with lane-r14).
 We take the capture flops' figure for the write pointer, which sits on the same
 tree. Counted at the pins, the cut then lies between 0.11 + 0.581 - 0.147 = 0.54 ns
 and 0.79 + 0.607 - 0.138 = 1.26 ns after E at SS, and between 0.45 and 1.15 ns at
@@ -317,7 +318,7 @@ runs at up to 100 MHz. For capture, ``scan_en`` is 0 with ``scan_mode`` still 1.
 ``scan_en`` is also the test enable of every clock gate. The tester holds every
 reset inactive (high) during scan. Each lane's four chains hold 2,734 or 2,735 flops
 (10,939 in all), the top's chains 32 to 34 hold 1,065 flops each and chain 35 holds
-1,062, with lockup latches where a chain changes clock (runs lane-r14 and top-r48,
+1,062, with lockup latches where a chain changes clock (runs lane-r14 and top-r50,
 ``make -f scripts/checks.mk check-scan-lane check-scan-top``). The exact order comes
 with the netlist. The spare flops described below are in no chain.
 
@@ -349,21 +350,22 @@ the RTL must allow registers that nothing reads.
 Status
 ======
 
-Release 1.5 is commit 8dab994. Whole sign-off runs of the lane (lane-r14) and of the
-top (top-r48), built from a clean checkout with the locked limits beside them, give
-SIGNOFF PASS at both levels. The project's own checks pass, the routed clock check
-among them, except flat timing, which reads ``res_ready`` to the band buffer 0.9 ps
-short of setup at SS (``signoff/pending``). ``core_clk`` reaches the latest flop
-612.0 ps after the pin at SS against a cap of 650 ps, and the lanes' pins 412.5 to
-419.6 ps after it against the top's budget of 420 ps. The chip's clock to the
-formatter and sequencer must come within the port registers' range above. Every
-timing figure through an SRAM, and the power, rests on the kit's abstract SRAM
-models and is an estimate.
+Release 1.6 is commit cbc3e9c, and the block is signed off. One ``make signoff`` from a
+clean checkout of that commit, with the locked limits beside it, built the lane
+(lane-r14) and the top (top-r50), gave SIGNOFF PASS at both levels, and every one of
+the project's own checks passed, flat timing and the routed clock check among them.
+``core_clk`` reaches the latest flop 612.1 ps after the pin at SS against a cap of
+650 ps, and the lanes' pins 412.8 to 420.0 ps after it against the top's budget of
+420 ps. The chip's clock to the formatter and sequencer must come within the port
+registers' range above. Every timing figure through an SRAM, and the power, rests on
+the kit's abstract SRAM models and is an estimate.
 
-Release 1.5 is a new base-layer revision of release 1.4 with the same ports, registers
-and formats. A job of 16 timestamps now occupies its engine for 54 cycles whatever the
-traffic, and any core reset clears the top's ``ring_overrun``. The hand-off views are
-written from the base layouts of both levels.
+Release 1.6 has the ports, registers, formats and behaviour of release 1.5, and its
+layouts differ only in the top's last ECO step: two hold buffers fewer on the
+``res_ready`` paths and 17 of the top's registers in SLVT. A job of 16 timestamps
+occupies its engine for 54 cycles whatever the traffic, and any core reset clears
+the top's ``ring_overrun``. The hand-off views are written from the layouts of both
+levels.
 
 
 Hand-off views

@@ -700,7 +700,7 @@ legalization over up to 10 x 3.5 um, about 51 um. The top's other logic is spars
 (the relay ends, the channels and the link buffers in the rows above the lanes),
 and its tiles get no group. The farthest cells are the link buffers at the north
 east corner of the core, about 100 um east and 140 um north of the last group, so
-the greatest distance is set at 240 um. The final layout of top-r48 gives 232.7 um.
+the greatest distance is set at 240 um. The final layout of top-r50 gives 232.7 um.
 The project's spare check verifies the count by kind and level, the ties, the open
 outputs, the flops' pins, dont_touch and the greatest distance on both final
 layouts.

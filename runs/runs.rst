@@ -86,6 +86,7 @@ top-r47     tpf_top   ECO          (working)   -10.6         -41.3    n/r      n
 top-s10     tpf_top   ECO          (working)   +2.9          0        +7.1     n/r      n/r       n/r
 top-s11     tpf_top   ECO          (working)   -24.1         n/r      +6.6     n/r      n/r       n/r
 top-r48     tpf_top   ECO          c4dd32a     -1.0          -1.6     +7.0     n/r      0         n/r
+top-r50     tpf_top   ECO          d308867     +3.0          0        +6.6     n/r      0         175,778 (58%)
 =========== ========= ============ =========== ============= ======== ======== ======== ========= ==================
 
 Routed rows come from the flow's final report at SS (setup) and FF (hold), with the extracted parasitics of the
@@ -103,14 +104,19 @@ RTL, its spare groups and, from top-r44, the clearance beside the H-tree (``spar
 ``top_tree_clearance.rst``). top-s7 to top-s9 were scratch runs of the top from top-r42's placement, and top-r43
 and top-s9 were not given the routed clock check.
 
-``signoff.csv`` is written by ``signoff run --record``, last by the release run of release 1.5, for tpf_lane from
-run lane-r14 and for tpf_top from run top-r48, and holds the figures that later runs are compared with.
+``signoff.csv`` is written by ``signoff run --record``, last by the release run of release 1.6, for tpf_lane from
+run lane-r14 and for tpf_top from run top-r50, and holds the figures that later runs are compared with.
 
 Rows lane-r12 to top-r48 are this round's: the lane with its queue waits bounded (``queue_waits.rst``), and the
 top with its ring reset synchronizer and named ring/core exceptions (``top_ring_exceptions.rst``). top-s10 and
 top-s11 were scratch tops, and top-r49, two trials of a third ECO pass on top-r48, changed nothing.
 
+Row top-r50 is release 1.6's: top-r48's routed database through the ECO stage again, whose last pass now takes
+out surplus hold buffers on short input port paths and gives the registers that end short paths their SLVT
+twins (``top_last_eco.rst``); its lane is lane-r14.
+
 Records: ``lane_place.rst``, ``first_full_pass.rst``, ``lane_boundary_fence.rst``, ``top_floorplan.rst``,
 ``top_output_queue.rst``, ``top_clock_rule.rst``, ``top_clock_spacing.rst``, ``top_port_timing.rst``,
 ``capture_and_insertion.rst``, ``top_lane_pins.rst``, ``eco_range_rounding.rst``, ``spare_cells.rst``,
-``top_tree_clearance.rst``, ``queue_waits.rst``, ``top_ring_exceptions.rst``, ``release_1.5.rst``.
+``top_tree_clearance.rst``, ``queue_waits.rst``, ``top_ring_exceptions.rst``, ``release_1.5.rst``,
+``top_last_eco.rst``, ``release_1.6.rst``.

@@ -16,19 +16,19 @@ tpf_lane,timed_endpoints,45168
 tpf_lane,wire_length_um,337881
 tpf_top,bench_batch_cycles,54
 tpf_top,bench_dropped,0
-tpf_top,cell_area_um2,4238.74
+tpf_top,cell_area_um2,4238.51
 tpf_top,core_area_um2,304583
 tpf_top,die_area_um2,310971
 tpf_top,excepted_endpoints,1382
 tpf_top,exceptions,32
-tpf_top,hold_slack_ns,0.009939
+tpf_top,hold_slack_ns,0.009002
 tpf_top,max_delays_ns,17.79
 tpf_top,period_ns,0.68
-tpf_top,power_mw,498.932
-tpf_top,setup_slack_ns,0.001519
+tpf_top,power_mw,498.937
+tpf_top,setup_slack_ns,0.003101
 tpf_top,synth_cells,13672
 tpf_top,timed_endpoints,21370
-tpf_top,wire_length_um,561351
+tpf_top,wire_length_um,561368
 tpf_top_range_rounding,bench_batch_cycles,56
 tpf_top_range_rounding,bench_dropped,0
 tpf_top_range_rounding,cell_area_um2,3947.24
